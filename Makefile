@@ -79,7 +79,7 @@ $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.stamp
 
 # Global placement and scan stitching
 $(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/2_pdn.odb FORCE
-	$(call stamp,$< flow/global_place.tcl flow/scan_stitch.tcl flow/dfm.tcl flow/guards.tcl $(FUNC_SDC) $(STAGE_COMMON))
+	$(call stamp,$< flow/global_place.tcl flow/scan_stitch.tcl flow/scan_chain.tcl flow/dfm.tcl flow/guards.tcl $(FUNC_SDC) $(STAGE_COMMON))
 
 $(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/global_place.stamp
 	$(call run_stage,global_place)
@@ -151,35 +151,59 @@ own-checks: $(OWN_CHECKS)
 # Hand-off views
 # Each session loads one corner's libraries; the mode SDCs are written at the slow corner.
 VIEWS_DIR := $(CURDIR)/build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEWS_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl
+VIEWS_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_WORK) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl
 
 # The views leave out the port driver, which write_timing_model would count into every arc.
-$(VIEWS_DIR)/views_func.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS_DIR)
+$(VIEWS_WORK)/views_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/views_shift.sdc: constraints/shift.sdc
-	@mkdir -p $(VIEWS_DIR)
+$(VIEWS_WORK)/views_shift.sdc: constraints/shift.sdc
+	@mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/kalonji_btb_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/views_lef.tcl flow/dfm.tcl $(VIEWS_DIR)/views_func.sdc
-	@mkdir -p $(VIEWS_DIR)/logs
-	VIEWS_SDC=$(VIEWS_DIR)/views_func.sdc VIEW_CORNER=$* $(VIEWS_RUN) 2>&1 | tee $(VIEWS_DIR)/logs/views_$*.log
+# Timing models, and the netlist and abstract with the SS model
+$(VIEWS_WORK)/kalonji_btb_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/views_lef.tcl flow/dfm.tcl $(VIEWS_WORK)/views_func.sdc
+	@mkdir -p $(VIEWS_WORK)/logs
+	VIEWS_SDC=$(VIEWS_WORK)/views_func.sdc VIEW_CORNER=$* $(VIEWS_RUN) 2>&1 | tee $(VIEWS_WORK)/logs/views_$*.log
 
-$(VIEWS_DIR)/kalonji_btb.%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_DIR)/views_%.sdc
-	@mkdir -p $(VIEWS_DIR)/logs
-	VIEWS_SDC=$(VIEWS_DIR)/views_$*.sdc VIEW_CORNER=SS VIEW_MODE=$* $(VIEWS_RUN) 2>&1 | tee $(VIEWS_DIR)/logs/views_$*.log
+$(VIEWS_WORK)/kalonji_btb.lef $(VIEWS_WORK)/kalonji_btb.v: $(VIEWS_WORK)/kalonji_btb_SS.lib
+	@test -f $@ || { echo "$(notdir $@) is missing: remove $< and run make views again"; exit 1; }
+
+# Mode constraints
+$(VIEWS_WORK)/kalonji_btb.%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_WORK)/views_%.sdc
+	@mkdir -p $(VIEWS_WORK)/logs
+	VIEWS_SDC=$(VIEWS_WORK)/views_$*.sdc VIEW_CORNER=SS VIEW_MODE=$* $(VIEWS_RUN) 2>&1 | tee $(VIEWS_WORK)/logs/views_$*.log
 	@if grep -n -E '^[[:space:]]*source[[:space:]]|/opt/signoff' $@; then echo "$(notdir $@) still sources a file"; exit 1; fi
 
+# Layout, netlist and parasitics, kept in the build only
 $(VIEWS_DIR)/kalonji_btb.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/kalonji_btb.v: $(VIEWS_WORK)/kalonji_btb.v
 	cp $< $@
 
 $(VIEWS_DIR)/kalonji_btb.spef: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/6_final.spef $@
+
+# Committed views
+# Sign-off holds each copy under views/ equal to its twin in build/views, so the header names
+# no run, date or path and a rebuild of the same database gives the same bytes.
+COMMITTED_VIEWS_DIR := views
+COMMITTED_VIEWS := kalonji_btb.lef $(foreach corner,$(VIEW_CORNERS),kalonji_btb_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),kalonji_btb.$(mode).sdc)
+
+$(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)): $(VIEWS_DIR)/%: $(VIEWS_WORK)/% scripts/committed_view.sh
+	scripts/committed_view.sh $< $@
+
+$(addprefix $(COMMITTED_VIEWS_DIR)/,$(COMMITTED_VIEWS)): $(COMMITTED_VIEWS_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $< $@
 
 check-views-bad: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)/views
@@ -190,7 +214,6 @@ check-views-bad: $(FLOW_DIR)/6_final.odb
 	@echo "check-views-bad: the check failed as expected"
 
 .PHONY: views check-views-bad
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kalonji_btb_$(corner).lib) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/kalonji_btb.$(mode).sdc) $(VIEWS_DIR)/kalonji_btb.gds \
-	$(VIEWS_DIR)/kalonji_btb.spef
-	@ls $(VIEWS_DIR)
+views: $(addprefix $(COMMITTED_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/kalonji_btb.gds \
+	$(VIEWS_DIR)/kalonji_btb.v $(VIEWS_DIR)/kalonji_btb.spef
+	@ls $(VIEWS_DIR) $(COMMITTED_VIEWS_DIR)

@@ -13,7 +13,7 @@ $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/tree.stamp
 
 # SRAM clock pins and repair at both corners
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_1_tree.odb FORCE
-	$(call stamp,$< flow/cts_repair.tcl flow/clock_buffers.tcl $(FUNC_SDC) $(BACKEND_COMMON))
+	$(call stamp,$< flow/cts_repair.tcl flow/clock_buffers.tcl flow/scan_chain.tcl flow/scan_restitch.tcl $(FUNC_SDC) $(BACKEND_COMMON))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,cts_repair)
@@ -34,7 +34,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 
 # Timing and routing ECO on the routed database
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(FUNC_SDC) $(BACKEND_COMMON))
+	$(call stamp,$< flow/eco.tcl flow/eco_resize.tcl flow/extract.tcl $(FUNC_SDC) $(BACKEND_COMMON))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,eco)

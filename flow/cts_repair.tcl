@@ -76,10 +76,13 @@ dfm_trunk_layers
 estimate_parasitics -placement
 report_stage tree
 
+# Scan chains by clock leaf
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+
 # Repair: setup at the slow corner, hold at the fast corner
 # The margins cover the change from placement estimates to routed wires: R05 lost 52 ps of setup
 # from here to global routing.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 dfm_apply_padding

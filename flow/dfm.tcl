@@ -82,3 +82,28 @@ proc dfm_trunk_layers {} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
     puts "DFM trunk: clock nets on $trunk_layers, $cluster_nets cluster nets into clock gates on the signal layers"
 }
+
+# Trunk nets: from the clk port through clock buffers and inverters, up to the clock gates and sinks
+# A net counts when it drives at least one clock buffer, as in the hand-off report.
+proc dfm_trunk_nets {} {
+    set block [ord::get_db_block]
+    set frontier [list [[$block findBTerm clk] getNet]]
+    set visited [dict create]
+    set trunk {}
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier net]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        set drives_buffer 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+            set drives_buffer 1
+            set next [[[$iterm getInst] findITerm Y] getNet]
+            if {$next ne "NULL"} { lappend frontier $next }
+        }
+        if {$drives_buffer} { lappend trunk $net }
+    }
+    return $trunk
+}

@@ -4,6 +4,7 @@ source $::env(FLOW_SCRIPTS)/settings.tcl
 source $::env(FLOW_SCRIPTS)/dfm.tcl
 source $::env(FLOW_SCRIPTS)/guards.tcl
 source $::env(FLOW_SCRIPTS)/stage_reports.tcl
+source $::env(FLOW_SCRIPTS)/eco_resize.tcl
 read_db $::env(FLOW_DIR)/5_route.odb
 source $::env(FLOW_SCRIPTS)/libraries.tcl
 source $::env(FLOW_SCRIPTS)/parasitics.tcl
@@ -161,26 +162,61 @@ puts "Hold swap: [dict size $slowed] cells to a slower threshold"
 # Slew by threshold swap
 # A driver whose net's pins come within 20 ps of the library's 320 ps slew limit moves to SLVT of
 # the same size. R06 missed the limit by up to 13 ps on scan-enable pins of clock gates at SS.
-set_max_transition 300 [current_design]
-set faster [dict create]
-foreach scene {slow fast} {
-    with_output_to_variable text "report_check_types -max_slew -violators -scenes $scene"
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
-            set inst [$driver instance]
-            set name [get_full_name $inst]
-            set master [get_property $inst ref_name]
-            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
-            if {[string match clkbuf* $name] || [string match *clock_buffer* $name]} continue
-            if {[get_property $driver slack_min] < $hold_guard} continue
-            dict set faster $name ${stem}SL
+proc slew_drivers {} {
+    set drivers {}
+    foreach scene {slow fast} {
+        with_output_to_variable text "report_check_types -max_slew -violators -scenes $scene"
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+            foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+                set name [get_full_name [$driver instance]]
+                if {[string match clkbuf* $name] || [string match *clock_buffer* $name]} continue
+                lappend drivers [list $name [get_full_name $driver] $pin_name]
+            }
         }
     }
+    return $drivers
+}
+set_max_transition 300 [current_design]
+set faster [dict create]
+foreach item [slew_drivers] {
+    lassign $item name driver
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
+    if {[get_property [get_pins $driver] slack_min] < $hold_guard} continue
+    dict set faster $name ${stem}SL
 }
 dict for {name master} $faster { replace_cell $name $master }
 puts "Slew swap: [dict size $faster] drivers to SLVT"
+
+# Slew by a larger driver
+# A buffer or inverter that is already SLVT can only grow, which changes its footprint, so it is
+# legalized and its nets are routed again (R06 ended with one such pin at 320.8 ps at FF).
+set grown [dict create]
+foreach item [slew_drivers] {
+    lassign $item name driver pin_name
+    set master [get_property [get_cells $name] ref_name]
+    set larger [next_drive $master]
+    if {$larger eq ""} {
+        puts "WARNING: slew at $pin_name: driver $name ($master) has no larger size"
+        continue
+    }
+    dict set grown $name $larger
+}
 set_max_transition 320 [current_design]
+puts "Slew resize: [dict size $grown] drivers one size up"
+if {[dict size $grown]} {
+    resize_and_route $grown $::env(FLOW_DIR)/reports/eco_resize_drc.rpt
+    if {![design_is_routed -verbose]} {
+        write_db $::env(FLOW_DIR)/5_eco_failed.odb
+        error "unrouted nets after the resize route; see 5_eco_failed.odb"
+    }
+    set resized_db $::env(FLOW_DIR)/5_eco_resized.odb
+    write_db $resized_db
+    set ::env(EXTRACT_ODB) $resized_db
+    exec openroad -threads [thread_count] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
 
 report_stage eco
 write_db $::env(FLOW_DIR)/5_eco.odb

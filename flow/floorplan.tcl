@@ -34,21 +34,16 @@ if {[llength $macros] != 8} { error "expected eight SRAMs, found [llength $macro
 puts [format "Synthesized area: cells %.1f um2, SRAMs %.1f um2" $cell_area $macro_area]
 
 # Die size
-# The core holds the synthesized cells and SRAMs at the starting utilization, and the die adds a margin of rows for the rails.
+# The outline was fixed at RTL freeze (50% starting utilization, 1.25:1); later netlists keep it.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite asap7sc7p5t]
     if {$site ne "NULL"} break
 }
-set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set margin [expr {$core_margin_rows * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set b [expr {2.0 * $margin * ($aspect_ratio + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-set die_width [expr {ceil($aspect_ratio * $die_height / $site_width) * $site_width}]
-puts [format "Die %.3f x %.3f um (%.4f:1), core margin %.3f um" $die_width $die_height [expr {$die_width / $die_height}] $margin]
+set core_area [expr {($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin)}]
+puts [format "Die %.3f x %.3f um (%.4f:1), core margin %.3f um, starting utilization %.1f%%" $die_width $die_height \
+    [expr {$die_width / $die_height}] $margin [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

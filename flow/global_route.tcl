@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 report_stage global_route_initial
 
 # Repair on the routed wires
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 dfm_apply_padding
 detailed_placement

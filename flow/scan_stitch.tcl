@@ -1,11 +1,9 @@
 # Scan chains stitched by location: a serpentine over the die, cut into balanced chains
 
+source $::env(FLOW_SCRIPTS)/scan_chain.tcl
+
 set block [ord::get_db_block]
-set flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
-}
-if {![llength $flops]} { error "no scan flops to stitch" }
+set flops [scan_flops]
 
 # Serpentine order
 # Bands of ten rows alternate direction, so consecutive flops stay close.
@@ -18,43 +16,12 @@ foreach inst $flops {
 }
 set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 
-# Port net that a chain end replaces
-# scan_out is tied low in the RTL; the tie and any buffer left with no load go too.
-proc release_port_net {net} {
-    while {$net ne "NULL"} {
-        set loads 0
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-        }
-        if {$loads || [llength [$net getBTerms]]} return
-        set next NULL
-        if {$driver ne "NULL"} {
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal]} { set next [$iterm getNet] }
-            }
-            odb::dbInst_destroy $driver
-        }
-        odb::dbNet_destroy $net
-        set net $next
-    }
-}
-
 # Chains
 set count [llength $ordered]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set first [expr {$chain * $count / $scan_chain_count}]
     set last [expr {($chain + 1) * $count / $scan_chain_count - 1}]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    for {set i $first} {$i <= $last} {incr i} {
-        set inst [lindex $ordered $i]
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block "scan_[$inst getName]"]
-        }
-        set previous [$output getNet]
-    }
+    set previous [stitch_chain [lrange $ordered $first $last] [[$block findBTerm "scan_in\[$chain\]"] getNet]]
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
     $port disconnect

@@ -8,8 +8,11 @@ set threshold_flavours {LVT RVT SLVT}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Floorplan
+# The outline was sized at RTL freeze for 50% starting utilization at 1.25:1, and stays fixed.
 set core_utilization 0.50
 set aspect_ratio 1.25
+set die_width 175.878
+set die_height 140.670
 set core_margin_rows 4
 set keepout_size 25.0
 set corridor_width 10.0
@@ -33,6 +36,12 @@ set top_supply_layer M9
 set place_density 0.60
 set dfm_padding_sites 1
 set dfm_min_signal_pins 5
+
+# Electrical repair after the tree, in percent of the Liberty limits
+# R06 ended with one pin 0.8 ps over the 320 ps slew limit at FF after extraction, with the
+# repair aimed at the limit itself on estimated wires.
+set slew_margin 20
+set cap_margin 20
 
 # Scan
 set scan_chain_count 8

@@ -60,13 +60,17 @@ if {[catch {
     set tech [ord::get_db_tech]
     set die [$block getDieArea]
     set core [$block getCoreArea]
+    set frozen_width $die_width
+    set frozen_height $die_height
     set die_width [um [$die dx]]
     set die_height [um [$die dy]]
 
     # Outline
     set ratio [expr {$die_width / $die_height}]
-    item outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
-        [format "die %.3f x %.3f um, %.4f:1 against %.2f:1" $die_width $die_height $ratio $aspect_ratio]
+    item outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio
+            && abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] \
+        [format "die %.3f x %.3f um, %.4f:1; frozen outline %.3f x %.3f um at %.2f:1" \
+            $die_width $die_height $ratio $frozen_width $frozen_height $aspect_ratio]
 
     # Utilization
     set cell_area 0

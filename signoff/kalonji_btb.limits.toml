@@ -80,3 +80,8 @@ min = 1000
 [[goal]]
 figure = "bench_l2_redirect_cycles"
 max = 5
+
+# Outline at RTL freeze: 1.25:1 at 50% starting utilization, die 175.878 x 140.670 um
+[[goal]]
+figure = "die_area_um2"
+max = 24741

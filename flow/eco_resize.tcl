@@ -1,0 +1,57 @@
+# Larger drivers on a routed database, with an incremental route of the nets that they touch
+
+# Next drive strength of a buffer or inverter of the same threshold flavour, or "" at the largest
+proc next_drive {master} {
+    global dont_use_cells
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> kind size suffix flavour]} { return "" }
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${kind}x(\\d+)(f?)_ASAP7_75t_$flavour\$" $name -> other other_suffix]} continue
+            set allowed 1
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $name]} { set allowed 0 }
+            }
+            if {$allowed && $other > $size} { lappend sizes [list $other $name] }
+        }
+    }
+    if {![llength $sizes]} { return "" }
+    return [lindex [lsort -integer -index 0 $sizes] 0 1]
+}
+
+# The cells change master and are legalized with every other cell locked; their nets lose their
+# wires and are routed again from new global routes.
+proc resize_and_route {changes drc_report} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set moved [dict create]
+    dict for {name master} $changes {
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict set moved $name 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    dfm_apply_padding
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set nets [dict create]
+    dict for {name master} $changes {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
+    puts "Resized [dict size $changes] cells, [dict size $nets] nets routed again, [router_markers $drc_report] router markers"
+}
