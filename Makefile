@@ -137,7 +137,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-fourstate check-fourstat
 	check-clock-tree check-clock-tree-bad check-dfm check-dfm-bad check-views-bad
 
 .PHONY: signoff own-checks
-signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds
+signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds views
 	signoff run signoff/kalonji_btb.toml --out $(SIGNOFF_OUT) | tee build/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_ODB=$(FINAL_ODB) CTS_ODB=$(FINAL_ODB) \
@@ -201,9 +201,11 @@ COMMITTED_VIEWS := kalonji_btb.lef $(foreach corner,$(VIEW_CORNERS),kalonji_btb_
 $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)): $(VIEWS_DIR)/%: $(VIEWS_WORK)/% scripts/committed_view.sh
 	scripts/committed_view.sh $< $@
 
-$(addprefix $(COMMITTED_VIEWS_DIR)/,$(COMMITTED_VIEWS)): $(COMMITTED_VIEWS_DIR)/%: $(VIEWS_DIR)/%
+# Only update-views writes views/, so that sign-off compares the committed copies with a new build.
+.PHONY: update-views
+update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
-	cp $< $@
+	cp $^ $(COMMITTED_VIEWS_DIR)/
 
 check-views-bad: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)/views
@@ -214,6 +216,6 @@ check-views-bad: $(FLOW_DIR)/6_final.odb
 	@echo "check-views-bad: the check failed as expected"
 
 .PHONY: views check-views-bad
-views: $(addprefix $(COMMITTED_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/kalonji_btb.gds \
+views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/kalonji_btb.gds \
 	$(VIEWS_DIR)/kalonji_btb.v $(VIEWS_DIR)/kalonji_btb.spef
-	@ls $(VIEWS_DIR) $(COMMITTED_VIEWS_DIR)
+	@ls $(VIEWS_DIR)

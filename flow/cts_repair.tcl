@@ -78,6 +78,7 @@ report_stage tree
 
 # Scan chains by clock leaf
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+estimate_parasitics -placement
 
 # Repair: setup at the slow corner, hold at the fast corner
 # The margins cover the change from placement estimates to routed wires: R05 lost 52 ps of setup

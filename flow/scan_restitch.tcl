@@ -56,36 +56,38 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # Old links
 # Buffers that served only a scan link lose their last load here and go.
 proc remove_unloaded {net} {
+    set removed 0
     while {$net ne "NULL"} {
         set driver NULL
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm } else { return }
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { return $removed }
         }
-        if {[llength [$net getBTerms]] || $driver eq "NULL"} return
+        if {[llength [$net getBTerms]] || $driver eq "NULL"} { return $removed }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} return
+        if {![string match BUF* [[$inst getMaster] getName]]} { return $removed }
         set next [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        incr removed
         set net $next
     }
+    return $removed
 }
-set freed {}
+set freed [dict create]
 foreach inst $flops {
     set input [$inst findITerm SI]
-    lappend freed [$input getNet]
+    dict set freed [[$input getNet] getName] 1
     $input disconnect
 }
 foreach tail $tails {
-    lappend freed [$tail getNet]
+    dict set freed [[$tail getNet] getName] 1
     $tail disconnect
 }
+foreach head $heads { dict unset freed [$head getName] }
 set removed 0
-foreach net [lsort -unique $freed] {
-    if {$net in $heads} continue
-    set before [llength [$block getInsts]]
-    remove_unloaded $net
-    incr removed [expr {$before - [llength [$block getInsts]]}]
+foreach name [dict keys $freed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { incr removed [remove_unloaded $net] }
 }
 puts "Scan links released, $removed buffers on them removed"
 
