@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any RTL was written, by working
-concrete cases through it: ordinary operation, limits and mode changes, and the budgets. A
-second review of the plan after the first full pass added R12 to R15. The table keeps each
-fault that could be shown with a failing case, the fix that the plan and the interface now
-carry, and the bench run (by its plusargs) or flow run that covers it. The result column gives
-the state at the commit that the README names.
+Before any RTL was written, the plan was checked against the requirements by working concrete
+cases through it. The cases covered ordinary operation, limits and mode changes, and the
+budgets. A second round of cases after the first full pass added R12 to R15. The table lists
+each fault that could be shown with a failing case, the fix that the plan and the interface
+now carry, and the bench run (by its plusargs) or flow run that covers it. The result column
+gives the state at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -66,17 +66,17 @@ the state at the commit that the README names.
      - ``pred_ready`` pops the output buffer directly. The buffer has three entries, and the
        loop pushes only while at most one is held, so one entry stays free for an override.
      - ``+test=workload`` (figure ``predictions_per_kcycle``), ``+test=backpressure``
-     - passes at c55a98a: 1,000 predictions per 1,000 cycles
+     - passes at c55a98a, with 1,000 predictions per 1,000 cycles
    * - R6
-     - Invalidate-all or enable-off while a lookup is in flight: the old result is inserted
+     - Invalidate-all or enable-off while a lookup is in flight. The old result is inserted
        into the cleared queue, or overrides while the BTB is disabled.
      - high
-     - Invalidate-all and every enable packet drop every lookup in the L2 pipeline.
+     - Invalidate-all and each enable packet drop all lookups in the L2 pipeline.
      - ``+test=config``
      - passes at c55a98a
    * - R7
      - With ``rst_n`` behind a port register, ``upd_ready`` and ``pred_valid`` stay high for
-       a cycle after the pin falls, so a packet is accepted and lost; at release the delayed
+       a cycle after the pin falls, and a packet is accepted and lost. At release the delayed
        reset clears a redirect given in the first cycle. A combinational gate cannot help,
        since 650 ps in and 650 ps out exceed the period.
      - medium
@@ -90,7 +90,7 @@ the state at the commit that the README names.
        one cycle, and a loop that re-enters a pair inserts the same block again until the
        queue holds copies of one block.
      - medium
-     - The queue takes two inserts a cycle, and an insert replaces the entry of its own
+     - The queue takes two inserts a cycle, and an insert replaces the entry that holds its
        block.
      - ``+test=review_loop``
      - passes at c55a98a
@@ -99,44 +99,43 @@ the state at the commit that the README names.
        at TT against the 60 ps limit), and gated and ungated branches differ by about 60 ps
        at SS, most of the 80 ps skew budget.
      - high
-     - The tree builder buffers below every gate, and the other register groups are gated by
-       their real enables, so every flop sits one gate below the cluster buffers.
-     - clock-tree run: clock slew from sign-off, skew and insertion delay from the project's
-       clock script
-     - sign-off clock slew 43.3 ps at TT (R06; 85.4 ps in R05, before the gate groups were
-       also split by span); own clock script on the final database: skew 51.0 ps, insertion
-       265.7 ps at SS, extracted (R06)
+     - The tree builder buffers below each gate, and the other register groups are gated by
+       their real enables, so that each flop sits one gate below the cluster buffers.
+     - clock-tree run, with clock slew from sign-off and skew and insertion delay from the
+       project's clock script
+     - sign-off clock slew 43.3 ps at TT in R06 (85.4 ps in R05, before the gate groups were
+       also split by span), with skew and insertion as given under R10
    * - R10
      - The locked limits bound neither skew (80 ps) nor insertion delay (350 ps).
      - medium
      - No change to the limits. The sign-off clock figures leave out the SRAM clock pins,
-       which this block's skew must include, so the project's own clock script measures
-       both over flop and SRAM clock pins.
-     - own clock script at every full pass
-     - passes on the final database of R06 with the sign-off extraction: skew 51.0, 43.8 and
-       40.0 ps, insertion 265.7, 200.6 and 165.2 ps at SS, TT and FF, over 9,387 flip-flop and
-       8 SRAM clock pins
+       which the skew of this block must include. The project's clock script therefore
+       measures both over flop and SRAM clock pins.
+     - project clock script, at each full pass
+     - passes on the final database of R06 with the sign-off extraction, with skew 51.0, 43.8
+       and 40.0 ps and insertion 265.7, 200.6 and 165.2 ps at SS, TT and FF, over 9,387
+       flip-flop and 8 SRAM clock pins
    * - R11
      - ``cells = 100000`` lets a netlist of up to 150,000 cells pass, and the plan's estimate
        of about 23,000 cells cannot reach 50,000 within the L1 range of 24 to 40 entries.
      - medium
-     - No change to the limits: ``cells`` is a ceiling at twice the estimate. The first
+     - No change to the limits. ``cells`` is a ceiling at twice the estimate. The first
        synthesis counts the cells, ``L1_ENTRIES`` is set nearest 50,000, and the plan states
        the measured count as the planned size. Nothing is added to reach a size.
-     - trial synthesis record in runs/
-     - 45,349 cells at 40 entries (R01); the plan states 45,000
+     - trial synthesis run (R01)
+     - 45,349 cells at 40 entries in R01, and the plan states 45,000
    * - R12
      - Fetch stalls with two old-path predictions in the output buffer, and a redirect to S
        arrives. In a loop the old path can hold block S itself, so fetch cannot tell the old
        predictions from the new path by address, and a fetch unit that assumes either a kept
        or a flushed buffer runs the wrong instructions or drops S.
      - high
-     - Already in the design: the buffer is emptied at the end of r+1 and nothing is pushed
+     - Already in the design. The buffer is emptied at the end of r+1, and nothing is pushed
        in r+1, overrides included. The interface now says that fetch drops the transfers of
        r and r+1, that every transfer from r+2 on is the new path, and that ``pred_valid``
        can fall in r+2 without a transfer.
-     - ``+test=redirect``: stalled fetch with S on the old path, fetch taking or leaving the
-       head in r and r+1
+     - ``+test=redirect``, with fetch stalled and S on the old path, and fetch taking or
+       leaving the head in r and r+1
      - passes at 70587a4, as it did before the interface text changed
    * - R13
      - Block B holds a never-taken conditional X at offset 2 and a taken jump Y at offset 10,
@@ -146,7 +145,7 @@ the state at the commit that the README names.
      - high
      - ``pred_meta`` and ``upd_meta`` carry the stored branch's offset. Completion returns the
        block's metadata with every branch of the block. A not-taken branch at another offset
-       writes no L2 word; a taken one replaces the stored branch in the same way with a new
+       writes no L2 word, and a taken one replaces the stored branch in the same way with a new
        counter.
      - ``+test=review_alloc``, both parts
      - fails on the old update rule ("other branch of the block taken"), passes at
@@ -154,19 +153,19 @@ the state at the commit that the README names.
    * - R14
      - Fetch enters a pair at its odd block, so only the odd bank is read, and an L1 hit
        branches back to the even block of the same pair. That block misses in the L1 and the
-       queue, and the even bank is never read while fetch stays in the pair, so a taken L2
+       queue, and the even bank is not read while fetch stays in the pair, so a taken L2
        branch there never overrides.
      - high
      - The loop keeps a read flag for each bank of the pair and reads a bank when fetch
        reaches a block that the bank serves with the flag clear. A bank skipped for an update
        keeps its flag clear.
-     - ``+test=review_loop``: pair entered at its odd block, and a loop that stays inside a
-       pair read once
+     - ``+test=review_loop``, with a pair entered at its odd block and a loop that stays
+       inside a pair read once
      - fails on the old rule (no override within five cycles), passes at 70587a4 with
        an override four cycles after the miss
    * - R15
-     - Back-pressure holds an even block E so that its odd partner O is predicted exactly in
-       the decision cycle of the pair's lookup. O is not yet in the in-flight record, so the
+     - Back-pressure holds an even block E so that its odd partner O is predicted in the
+       decision cycle of the pair's lookup. O is not yet in the in-flight record, so the
        decision takes the hit as off the path and queues it after O has passed. One cycle
        earlier or later the hit would be used.
      - medium
@@ -174,6 +173,6 @@ the state at the commit that the README names.
        the same cycle holds a read of that block with the sequence number of the prediction
        being made. The second decision finds the prediction and overrides four cycles after
        the miss.
-     - ``+test=review_loop``: fetch held for zero to four cycles
+     - ``+test=review_loop``, with fetch held for zero to four cycles
      - fails on the old rule (no override within five cycles), passes at 70587a4 with
        an override four cycles after the miss

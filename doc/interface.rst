@@ -4,12 +4,13 @@ Kalonji-BTB interface
 Kalonji-BTB predicts the next 32-byte fetch block for instruction fetch, one prediction per
 cycle, from a first-level table (L1) of flip-flops, and corrects it a few cycles later from a
 second-level table (L2) in eight SRAMs. Completion trains both levels over the update channel,
-which also carries configuration packets. This page gives everything that can be seen at the
-ports, cycle by cycle, so that a model and a testbench can be written from it. The floorplan,
-budgets and clocking are in the plan (Kalonji-BTB plan).
+which also carries configuration packets. This page describes the behaviour at the ports,
+cycle by cycle, in enough detail to write a model and a testbench from it. The floorplan,
+budgets and clocking are described in the Kalonji-BTB plan.
 
-Every port is synchronous to the rising edge of ``clk``. "Cycle c" is the clock period that
-ends with a rising edge; a register loaded "at the end of c" shows its new value in cycle c+1.
+All ports are synchronous to the rising edge of ``clk``. "Cycle c" is the clock period that
+ends with a rising edge, and a register loaded "at the end of c" shows its new value in cycle
+c+1.
 
 Ports
 -----
@@ -29,7 +30,7 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, not registered at the port.
+     - Synchronous reset, active low.
    * - ``pred_valid``
      - out
      - 1
@@ -37,7 +38,7 @@ Ports
    * - ``pred_ready``
      - in
      - 1
-     - Fetch takes the head this cycle. Not registered at the port.
+     - Fetch takes the head this cycle.
    * - ``pred_seq``
      - out
      - 4
@@ -57,7 +58,8 @@ Ports
    * - ``pred_target``
      - out
      - 47
-     - Next fetch address: the branch target when taken, else the start of the next block.
+     - Next fetch address, which is the branch target when taken, else the start of the next
+       block.
    * - ``pred_override``
      - out
      - 1
@@ -82,7 +84,7 @@ Ports
    * - ``upd_ready``
      - out
      - 1
-     - The packet offered in this cycle is accepted. Driven from a register.
+     - The packet offered in this cycle is accepted.
    * - ``upd_op``
      - in
      - 2
@@ -94,7 +96,7 @@ Ports
    * - ``upd_taken``
      - in
      - 1
-     - Branch outcome; for an enable packet, the new enable value.
+     - Branch outcome, or the new enable value for an enable packet.
    * - ``upd_type``
      - in
      - 2
@@ -121,14 +123,14 @@ Ports
      - Scan chain outputs. With ``scan_en`` low they show the last flip-flop of each chain and
        carry no functional meaning.
 
-Every input except ``pred_ready`` and ``rst_n`` goes straight into a register, and every
-output comes straight from a register.
+All inputs except ``pred_ready`` and ``rst_n`` go straight into a register, and all outputs
+come straight from a register.
 
 Addresses and formats
 ---------------------
 
-Virtual addresses are 48 bits and instructions are halfword aligned, so every address port
-carries ``va[47:1]``. For an address ``a``:
+Virtual addresses are 48 bits. Because instructions are halfword aligned, the address ports
+carry ``va[47:1]``. For an address ``a``:
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +162,14 @@ carries ``va[47:1]``. For an address ``a``:
 
 The sequential next address of a block ``b`` is ``{b + 1, 4'b0}`` (the block increment wraps
 at 2^43). A branch is predicted taken when its type is not conditional, or when its 2-bit
-counter is 2 or 3. Counters saturate at 0 and 3: "increment" and "decrement" below always
-mean the saturating forms.
+counter is 2 or 3. Counters saturate at 0 and 3, and "increment" and "decrement" below mean
+the saturating forms.
 
-The L1 holds ``L1_ENTRIES`` entries (40 in this release, so 20 sets with a folded index and
-a 43-bit tag) as two ways of ``S = L1_ENTRIES/2`` sets. With ``n`` the number of bits that covers ``S``, the raw index is ``block[n-1:0]``; the
-set index is the raw index, less ``S`` when the raw index is ``S`` or more. When ``S`` is a
-power of two the tag is ``block[42:n]``, otherwise the whole block address.
+The L1 holds ``L1_ENTRIES`` entries as two ways of ``S = L1_ENTRIES/2`` sets. This release
+has 40 entries, which gives 20 sets with a folded index and a 43-bit tag. With ``n`` the
+number of bits that covers ``S``, the raw index is ``block[n-1:0]``. The set index is the raw
+index, less ``S`` when the raw index is ``S`` or more. When ``S`` is a power of two the tag is
+``block[42:n]``, otherwise the whole block address.
 
 .. list-table:: L1 entry
    :header-rows: 1
@@ -194,7 +197,7 @@ power of two the tag is ``block[42:n]``, otherwise the whole block address.
      - ``va[47:1]`` of the target
    * - l2_valid
      - 1
-     - the same branch sits in the L2 at ``l2_way``; clear for an L1-only entry
+     - the same branch sits in the L2 at ``l2_way`` (clear for an L1-only entry)
    * - l2_way
      - 2
      -
@@ -219,7 +222,7 @@ Each L1 set has one LRU bit that names the way to replace next.
    * - 38:0
      - target ``va[39:1]``
 
-The target of an L2 word is completed with the branch's own ``va[47:40]``, which is
+The target of an L2 word is completed with ``va[47:40]`` of the branch itself, which is
 ``block[42:35]`` of the looked-up block. The L2 word of bank ``k``, way ``w`` is held in SRAM
 ``u_l2_even_way<w>`` (k = 0) or ``u_l2_odd_way<w>`` (k = 1). Each of the 512 sets has three
 tree pseudo-LRU bits ``{b0, b1, b2}``. The victim is way ``{0, b1}`` when ``b0`` is 0, else
@@ -248,18 +251,18 @@ written being the youngest.
 Prediction channel
 ------------------
 
-A prediction moves to fetch in every cycle in which ``pred_valid`` and ``pred_ready`` are
+A prediction moves to fetch in each cycle in which ``pred_valid`` and ``pred_ready`` are
 both high and ``rst_n`` is high. Predictions wait in a three-entry output buffer whose head
-drives the ``pred_*`` outputs. ``pred_ready`` removes the head in the same cycle, so fetch can
-take one prediction in every cycle. ``pred_valid`` is high when the buffer holds at least one
-entry at the start of the cycle.
+drives the ``pred_*`` outputs. ``pred_ready`` removes the head in the same cycle, which lets
+fetch take a prediction in each cycle. ``pred_valid`` is high when the buffer holds at least
+one entry at the start of the cycle.
 
 A prediction that was not replaced gives the block at ``pred_addr`` and the next fetch address
-``pred_target``. ``pred_offset`` and ``pred_meta`` come from the entry that made it; for a
+``pred_target``. ``pred_offset`` and ``pred_meta`` come from the entry that made it. For a
 prediction with no entry (a miss, or any prediction while the BTB is disabled) both are 0,
 ``pred_taken`` is 0 and ``pred_target`` is the sequential next address. A found branch that is
-predicted not taken has ``pred_taken`` low, its own offset and meta, and the sequential next
-address as ``pred_target``.
+predicted not taken has ``pred_taken`` low, the offset and meta of its entry, and the
+sequential next address as ``pred_target``.
 
 ``pred_seq`` counts the predictions of the predictor loop modulo 16. An override packet
 (``pred_override`` high) carries the ``pred_seq`` and ``pred_addr`` of the prediction that it
@@ -267,14 +270,14 @@ replaces. Fetch must drop that prediction's effects and every prediction receive
 up to the override, and continue from the override's ``pred_target``. The next prediction
 after an override has the override's ``pred_seq`` plus 1. A redirect leaves the sequence
 number as it is. An override can arrive while the prediction that it replaces is still in the
-buffer. The buffer never holds more than three entries.
+buffer. The buffer holds at most three entries.
 
 Completion returns with each resolved branch, as ``upd_meta``, the ``pred_meta`` of the
 prediction through which its block was fetched, whatever the branch's offset, or 0 when there
 is no such prediction. The offset field of ``pred_meta`` equals ``pred_offset``. The update
-unit trusts ``upd_meta`` to name the L2 way that holds the block's stored branch, and compares
-the offset field with the branch's own offset to tell that branch from another one of the same
-block.
+unit trusts ``upd_meta`` to name the L2 way that holds the stored branch of the block, and
+compares the offset field with the offset of the resolved branch to tell that branch from
+another one of the same block.
 
 Redirect
 --------
@@ -282,65 +285,65 @@ Redirect
 ``redirect_valid`` and ``redirect_addr`` are registered at the port. A redirect presented in
 cycle r is acted on in cycle r+1:
 
-* the output buffer is emptied at the end of r+1, so ``pred_valid`` is low in r+2;
-* the loop restarts at ``redirect_addr``; its first prediction is presented in r+3;
-* no override is made in r+1, and every L2 lookup still in flight then becomes stale.
+* The output buffer is emptied at the end of r+1, and ``pred_valid`` is low in r+2.
+* The loop restarts at ``redirect_addr``, and its first prediction is presented in r+3.
+* No override is made in r+1, and all L2 lookups still in flight then become stale.
 
 Predictions that fetch takes in cycles r and r+1 belong to the old path, and fetch must drop
 them, while every transfer from r+2 on belongs to the new path. No prediction and no override
 is pushed in r+1, so the first transfer of the new path is the prediction for
-``redirect_addr``, and ``pred_valid`` can fall in r+2 without a transfer. Fetch has to count
-cycles here, because matching on addresses cannot work: in a loop the old path can hold the
-block at ``redirect_addr`` itself. A redirect in every cycle keeps restarting the loop; only
+``redirect_addr``, and ``pred_valid`` can fall in r+2 without a transfer. Fetch must count
+cycles here rather than match addresses, because in a loop the old path can hold the block at
+``redirect_addr`` itself. Redirects in consecutive cycles keep restarting the loop, and only
 the last one counts.
 
 Update channel
 --------------
 
-A packet is accepted in every cycle in which ``upd_valid``, ``upd_ready`` and ``rst_n`` are
-high, into a two-entry input buffer. ``upd_ready`` comes from a register: it is high in cycle
-c+1 when, after the acceptance and processing of cycle c, the buffer holds at most one packet,
-and no invalidate sweep runs in c+1. Packets are processed one per cycle in order, each in its
-first cycle at the head of the buffer at the earliest, so never in the cycle in which it is
-accepted. A branch packet waits only for a bank conflict (below) or a sweep; configuration
-packets wait only for a sweep.
+A packet is accepted into a two-entry input buffer in each cycle in which ``upd_valid``,
+``upd_ready`` and ``rst_n`` are high. ``upd_ready`` is high in cycle c+1 when, after the
+acceptance and processing of cycle c, the buffer holds at most one packet, and no invalidate
+sweep runs in c+1. Packets are processed in order, one per cycle. A packet is processed in its
+first cycle at the head of the buffer at the earliest, and therefore not in the cycle in which
+it is accepted. A branch packet waits only for a bank conflict (below) or a sweep.
+Configuration packets wait only for a sweep.
 
 Predictor loop
 --------------
 
 The loop holds the fetch address register ``fetch_addr_q``, a running flag (clear after
-reset, set by every redirect), the next sequence number and the in-flight record of the
+reset, set by each redirect), the next sequence number and the in-flight record of the
 last three predictions made since the last redirect or override. Three are enough, because a
 lookup serves the prediction made in its issue cycle (or the one after it, for the odd block
 of a pair), and at most two more predictions follow before its decision. In each cycle
 exactly one of these applies, in priority order:
 
-1. **Redirect**, when a registered redirect is present: as in "Redirect".
-2. **Override**, when the L2 decision overrides (below): the override packet is pushed into the
+1. **Redirect**, when a registered redirect is present, as described in "Redirect".
+2. **Override**, when the L2 decision overrides (below). The override packet is pushed into the
    output buffer, ``fetch_addr_q`` takes the override's target, the next sequence number
    becomes the override's ``pred_seq`` plus 1, and the in-flight record is emptied.
 3. **Predict**, when the loop is running and the output buffer held at most one entry at the
-   start of the cycle: a prediction for ``fetch_addr_q`` is pushed, ``fetch_addr_q`` takes its
+   start of the cycle. A prediction for ``fetch_addr_q`` is pushed, ``fetch_addr_q`` takes its
    ``pred_target``, the sequence number advances, and the prediction joins the in-flight
    record (sequence number, block, entry offset, next address, and whether it came from an
    L1-only entry).
 4. **Hold**: nothing changes.
 
-Fetch can thus take one prediction in every cycle while the loop predicts. The third buffer
-entry is kept for an override, which never finds the buffer full.
+Fetch can thus take one prediction in each cycle while the loop predicts. The third buffer
+entry is kept for an override, which always finds room.
 
 A prediction for ``fetch_addr_q`` (block ``B``, entry offset ``e``) is made as follows. When
 the BTB is disabled it is sequential. Otherwise an L1 entry of ``B``'s set hits when it is
-valid, its tag matches ``B``, and its offset is ``e`` or more; a stored branch before the
+valid, its tag matches ``B``, and its offset is ``e`` or more. A stored branch before the
 entry halfword is ignored. A queue entry hits on the same terms. The first that applies
 makes the prediction:
 
-* an L1 hit (the lower way if both ways hit): the L1 LRU bit of the set then names the other
-  way, unless an L1 write to that set in the same cycle sets it;
-* a queue hit: its ``pred_meta`` is ``{1, l2_way, counter, offset}``, and the entry moves into the
+* An L1 hit (the lower way if both ways hit). The L1 LRU bit of the set then names the other
+  way, unless an L1 write to that set in the same cycle sets it.
+* A queue hit, with ``pred_meta`` ``{1, l2_way, counter, offset}``. The entry moves into the
   L1 as ``{1, tag, offset, type, counter, target, l2_valid 1, l2_way}`` when the L1 write port
-  is free (it is then removed from the queue);
-* otherwise a sequential prediction.
+  is free, and is then removed from the queue.
+* Otherwise a sequential prediction.
 
 Second-level lookup
 -------------------
@@ -359,23 +362,23 @@ read when one of these holds:
   for block ``B`` that is not stale, with the sequence number of the prediction of
   ``fetch_addr_q``.
 
-The last case is a block that reaches the loop exactly in the decision cycle of its own
-lookup. Its prediction joins the in-flight record only at the end of that cycle, so the
+The last case covers a block that reaches the loop in the decision cycle of the lookup that
+reads it. Its prediction joins the in-flight record only at the end of that cycle, so the
 decision takes the hit as off the path, and the new read, decided three cycles later, finds
 the prediction and overrides it four cycles after the miss.
 
 A bank that a waiting update takes in cycle t (below) is not read. After a cycle in which a
-bank is read, the pair of ``B`` is kept; when it differs from the pair kept before, the read
+bank is read, the pair of ``B`` is kept. When it differs from the pair kept before, the read
 flags are set for the banks read in t and cleared for the others, else the flags of the banks
-read in t are set. So a loop that enters a pair at its odd block and branches back to the even
+read in t are set. A loop that enters a pair at its odd block and branches back to the even
 block reads the even bank when it gets there, and a bank skipped for an update is read on the
-next visit. Note that a lookup can be issued in a cycle that ends in an override; that lookup
-is stale at once. The kept pair is forgotten at every redirect, override, enable packet and
-invalidate-all, so the first block after them is always looked up.
+next visit. Note that a lookup can be issued in a cycle that ends in an override, and such a
+lookup is stale at once. The kept pair is forgotten at each redirect, override, enable packet
+and invalidate-all, and the first block after any of them is looked up.
 
-Each read of a bank is tied to the sequence number of the prediction that it serves: the
-sequence number of the prediction of ``fetch_addr_q`` for the block of ``fetch_addr_q``, and
-that number plus one for the odd block of a pair entered at its even block.
+Each read of a bank is tied to the sequence number of the prediction that it serves. For the
+block of ``fetch_addr_q`` this is the sequence number of the prediction of ``fetch_addr_q``,
+and for the odd block of a pair entered at its even block it is that number plus one.
 
 .. list-table:: L2 pipeline of a lookup issued in cycle t
    :header-rows: 1
@@ -385,16 +388,16 @@ that number plus one for the odd block of a pair entered at its even block.
    * - t
      - SRAM address and chip enables from ``fetch_addr_q``
    * - t+1
-     - SRAM read; the four words of each bank registered
+     - SRAM read, with the four words of each bank registered
    * - t+2
-     - tag compare in each bank; the hit of the lowest matching way registered
+     - tag compare in each bank, with the hit of the lowest matching way registered
    * - t+3
-     - decision; an override is on the port in t+4 at the earliest
+     - decision (an override is on the port in t+4 at the earliest)
 
 The decision in cycle t+3 treats the lookup as stale when a redirect or override took effect
 after cycle t, or when a registered redirect is present in t+3. Otherwise it looks in the
-in-flight record, as it stands at the start of t+3, for the prediction with the lookup's
-sequence number; the read of a bank is on the path when that prediction exists and its block
+in-flight record, as it stands at the start of t+3, for the prediction with the sequence
+number of the lookup. The read of a bank is on the path when that prediction exists and its block
 is the block that the bank read. A prediction that the loop makes in t+3 itself is not yet in
 the record.
 
@@ -408,19 +411,20 @@ above, the decision gives:
      - Outcome
    * - on the path, word offset at least the entry offset, prediction not from an L1-only
        entry, and the word's target differs from the prediction's next address
-     - override and refill (the even bank first; if it overrides, the odd read is handled as
-       off the path)
+     - override and refill (the even bank first, and if it overrides, the odd read is handled
+       as off the path)
    * - on the path, any other case
      - nothing
    * - stale or off the path
      - the word is inserted into the hit queue
 
 A hit whose branch is predicted not taken, and a miss, give nothing. The override packet has
-the replaced prediction's ``pred_seq`` and ``pred_addr``, ``pred_taken`` 1, the word's
-offset, the completed target and ``pred_meta`` ``{1, way, counter, offset}``. The refill writes the
-word into the L1 at the same edge, as ``{1, tag, offset, type, counter, completed target,
-l2_valid 1, way}``, so a block that branches to itself hits in the next cycle. When an update or preload holds the L1 write port in that
-cycle, the refill goes into the hit queue instead.
+the ``pred_seq`` and ``pred_addr`` of the replaced prediction, ``pred_taken`` 1, the offset
+of the word, the completed target and ``pred_meta`` ``{1, way, counter, offset}``. The refill
+writes the word into the L1 at the same edge, as ``{1, tag, offset, type, counter, completed
+target, l2_valid 1, way}``, so that a block that branches to itself hits in the next cycle.
+When an update or preload holds the L1 write port in that cycle, the refill goes into the hit
+queue instead.
 
 When two or more ways of a bank hit, the lowest one is used. At the decision of a lookup that
 was not dropped, the highest of them is then noted for invalidation (bank, way, word address),
@@ -429,9 +433,9 @@ unless an invalidation is noted already.
 Hit queue
 ---------
 
-An insert writes the entry of its own block if the queue has one, else an empty entry, else
-the oldest entry, and makes it the youngest. Two inserts in one cycle are taken even bank
-first, and the second never takes the entry of the first. The choice is made on the queue as
+An insert writes the queue entry that holds its block, if there is one, else an empty entry,
+else the oldest entry, and makes it the youngest. Two inserts in one cycle are taken even bank
+first, and the second does not take the entry of the first. The choice is made on the queue as
 it stood at the start of the cycle, and an insert wins over a removal of the same entry in
 that cycle. An entry is removed when it moves into the L1, when an update or preload of its
 block is processed, and by invalidate-all. Queue matches stop while the BTB is disabled.
@@ -441,7 +445,7 @@ L1 writes
 
 The L1 has one write port. An update or preload that is processed holds it for the whole
 cycle, whatever it writes. A refill takes it otherwise, and a queue move when neither needs
-it. Every write goes to the way whose valid entry has the block's tag, or else to the way that
+it. A write goes to the way whose valid entry has the tag of the block, or else to the way that
 the set's LRU bit names, and then sets the LRU bit to the other way. A write therefore never
 leaves one block in both ways.
 
@@ -453,7 +457,7 @@ A branch packet (block ``X``, offset ``o``, outcome ``t``, type ``y``, target ``
 from ``upd_addr[47:40]``. With ``mv`` set, the L2 way ``mw`` holds the block's stored branch,
 which is this branch when ``mo`` equals ``o``, else another branch of the same block.
 
-L2 write, never for a far branch:
+The L2 write, which a far branch does not make:
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +475,7 @@ L2 write, never for a far branch:
      - the recorded way
      - 2
    * - taken, ``mv`` clear, otherwise
-     - pseudo-LRU victim of the set; ``(X, way)`` joins the allocation record
+     - pseudo-LRU victim of the set, and ``(X, way)`` joins the allocation record
      - 2
    * - not taken, ``mv`` set, ``mo`` equal to ``o``
      - ``mw``
@@ -487,7 +491,7 @@ The written word is ``{1, tag of X, o, y, counter, T[39:1]}``, and the written w
 is touched in the pseudo-LRU state. The allocation record keeps the last four allocations,
 oldest out.
 
-L1 write, through the write port:
+The L1 write, through the write port:
 
 .. list-table::
    :header-rows: 1
@@ -503,15 +507,16 @@ L1 write, through the write port:
      - no write
 
 The written entry has ``l2_valid`` and ``l2_way`` of the L2 write when there was one. A far
-branch gets ``l2_valid`` clear. Otherwise an entry that held the branch keeps its own, and a
-new entry gets ``l2_valid`` clear. Whenever ``l2_valid`` is written clear, ``l2_way`` is
-written 0, so an L1-only entry always gives ``pred_meta[7:6]`` of 0.
+branch gets ``l2_valid`` clear. Otherwise an entry that held the branch keeps the
+``l2_valid`` and ``l2_way`` it had, and a new entry gets ``l2_valid`` clear. When ``l2_valid``
+is written clear, ``l2_way`` is written 0, so that an L1-only entry gives ``pred_meta[7:6]``
+of 0.
 
-A preload writes the L1 entry ``{1, tag, o, y, counter 3, T, l2_valid 0}`` and never the L2.
-A processed branch or preload packet also removes the queue entry of ``X``, and drops every
-bank read of ``X`` in the L2 pipeline (at any step, the decision of that cycle and a read
-issued in it included), so older L2 data never overwrites it. The other bank's read of the
-same lookup goes on.
+A preload writes the L1 entry ``{1, tag, o, y, counter 3, T, l2_valid 0}`` and does not write
+the L2. A processed branch or preload packet also removes the queue entry of ``X`` and drops
+all bank reads of ``X`` in the L2 pipeline at any step, including the decision of that cycle
+and a read issued in it. Older L2 data therefore cannot overwrite the update. The read of the
+other bank in the same lookup goes on.
 
 Bank conflicts
 --------------
@@ -523,7 +528,7 @@ with each packet.
 
 A noted invalidation writes an all-zero word into the noted SRAM and address in a cycle when
 the input buffer is empty, no sweep runs, and the lookup does not read that bank. The word may
-have been rewritten since it was noted; it is then lost, which costs a miss.
+have been rewritten since it was noted. It is then lost, which costs a miss.
 
 Configuration
 -------------
@@ -532,23 +537,21 @@ Configuration
    :header-rows: 1
 
    * - Packet
-     - Effect at the end of the processing cycle
+     - Effect at the end of the processing cycle c
    * - enable (op 1)
-     - The enable takes ``upd_taken``. Every lookup in the L2 pipeline, one issued in that
-       cycle included, is dropped, so no
-       lookup started before the packet can override after it. While disabled, predictions
-       are sequential, no lookups are issued and the queue does not match, but updates and
-       preloads still write.
+     - The enable takes ``upd_taken``. All lookups in the L2 pipeline, including one issued
+       in that cycle, are dropped, so that no lookup started before the packet can override
+       after it. While disabled, predictions are sequential, no lookups are issued and the
+       queue does not match, but updates and preloads still write.
    * - invalidate-all (op 2)
      - The L1 (valid and LRU bits), the queue, the in-flight record, the allocation record, the
-       noted invalidation and every lookup in the L2 pipeline (one issued in that cycle
-       included) are cleared, and the sweep
-       starts: in cycles c+1 to c+256 every SRAM is written with all-zero words, address 0
-       to 255, and the pseudo-LRU state of the two sets of that address is cleared.
-       ``upd_ready`` is low, no packet is processed and no lookup is issued while the sweep
-       runs, so ``upd_ready`` is high again in c+257 at the earliest. This clear wins over
-       every other write of the same cycle. The decision of cycle c still redirects the loop
-       and pushes its override.
+       noted invalidation and all lookups in the L2 pipeline (including one issued in that
+       cycle) are cleared, and the sweep starts. In cycles c+1 to c+256 all SRAMs are written
+       with all-zero words at addresses 0 to 255, and the pseudo-LRU state of the two sets of
+       each address is cleared. While the sweep runs, ``upd_ready`` is low, no packet is
+       processed and no lookup is issued, so ``upd_ready`` is high again in c+257 at the
+       earliest. This clear wins over any other write of the same cycle. The decision of cycle
+       c still redirects the loop and pushes its override.
    * - preload (op 3)
      - As in "Update processing".
 
@@ -557,7 +560,7 @@ Reset
 
 Reset is synchronous. In a cycle with ``rst_n`` low nothing is transferred on either channel
 and no redirect is taken, whatever ``pred_valid`` and ``upd_ready`` show in the first such
-cycle; from the next cycle both are low. After reset the BTB is enabled, the L1, queue, output
+cycle. From the next cycle both are low. After reset the BTB is enabled, the L1, queue, output
 buffer and records are empty, the loop is not running, and the invalidate sweep runs for the
 first 256 cycles with ``rst_n`` high. A redirect in the first cycle after reset is taken, and
 the loop predicts sequentially until the sweep ends. ``upd_ready`` rises in the 257th cycle.
@@ -571,19 +574,21 @@ Requests that meet
    * - Requests in one cycle
      - Outcome
    * - redirect and override
-     - The redirect wins; the override's hit is inserted into the queue without a refill.
-   * - override and the loop's own prediction
-     - The override is pushed; the loop's prediction of that cycle is not.
+     - The redirect wins, and the hit of the override is inserted into the queue without a
+       refill.
+   * - override and a prediction of the loop
+     - The override is pushed, and the prediction of the loop in that cycle is not.
    * - branch update and lookup on one bank
-     - The update waits, at most eight cycles, then the lookup skips the bank.
+     - The update waits, then the lookup skips the bank (see "Bank conflicts").
    * - update or preload and refill on the L1 write port
-     - The update or preload writes; the refill goes into the queue.
+     - The update or preload writes, and the refill goes into the queue.
    * - update or preload and queue move
-     - The update or preload writes; the queue entry stays (unless it is of the same block).
+     - The update or preload writes, and the queue entry stays (unless it is of the same
+       block).
    * - update or preload of block X and a lookup of X in flight
      - The lookup is dropped.
    * - update or preload of block X and an insert of X into the queue
-     - Cannot occur: the lookup of X is dropped.
+     - Cannot occur, because the lookup of X is dropped.
    * - two queue inserts
      - Even bank first, into different entries.
    * - queue insert and removal of one entry
@@ -593,9 +598,9 @@ Requests that meet
    * - invalidate-all and any write
      - The clear wins.
    * - enable packet and a decision
-     - The decision of that cycle acts; later ones of lookups then in flight do not.
+     - The decision of that cycle acts. Later decisions of lookups then in flight do not.
    * - noted invalidation and a packet
-     - The packet goes first; the invalidation waits for an empty input buffer.
+     - The packet goes first, and the invalidation waits for an empty input buffer.
 
 State
 -----
@@ -646,9 +651,9 @@ ports, all of it cleared or swept as "Reset" says except where noted.
 Scan
 ----
 
-In scan shift ``scan_en`` is high; every flip-flop is on one of eight chains from
+In scan shift ``scan_en`` is high, and each flip-flop sits on one of eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. The RTL ties ``scan_out`` low, and the chains are stitched
 by placement, so the functional value of ``scan_out`` differs between the RTL and the
 netlist and must not be relied on. The chains invert, since the scan flip-flop has only an
-inverted output. The SRAM chip enables are held low while ``scan_en`` is high, so shifting
-never writes the L2.
+inverted output. The SRAM chip enables are held low while ``scan_en`` is high, so that
+shifting cannot write the L2.

@@ -196,12 +196,13 @@ that rests on it is an estimate.
 Floorplan
 ---------
 
-The die is sized from the synthesized netlist at 50% starting utilization and an aspect ratio
-of 1.25:1, by the floorplan script itself, so it follows the RTL. At 40 entries the standard
-cells take 6,367 um2 and the eight SRAMs 5,618 um2 (R06), so the core needs about 23,970 um2,
-about 173.1 x 138.5 um. A margin of four rows (1.08 um) on each side, rounded to rows and
-sites, gives a die of 175.878 x 140.670 um (core 24,062 um2). The first RTL freeze gave
-177.552 x 142.020 um (R05); the second review's RTL is smaller by 2,000 cells.
+The die was sized at the second RTL freeze for 50% starting utilization at an aspect ratio of
+1.25:1. At 40 entries the standard cells take 6,367 um2 and the eight SRAMs 5,618 um2 (R06), so
+the core needs about 23,970 um2, about 173.1 x 138.5 um. A margin of four rows (1.08 um) on
+each side, rounded to rows and sites, gives a die of 175.878 x 140.670 um (core 24,062 um2).
+That outline is now fixed: the floorplan script takes it from the flow settings and reports the
+utilization that the netlist gives, and the floorplan check holds the die to it. The first RTL
+freeze gave 177.552 x 142.020 um (R05).
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +295,16 @@ no boundary between levels for a flat timing run to cross.
 Test
 ----
 
-Every flip-flop is a scan flip-flop (SDFH, which has only an inverted output, so the chains
-invert). Eight chains of 1,209 or 1,210 flip-flops are stitched by placement from
-``scan_in[i]`` to ``scan_out[i]``. In ``shift`` the clock is 10 ns and ``scan_en`` is held at
-1, so every clock gate is open and the SRAM chip enables are held low. A scan shift simulation
-of the final netlist (``make check-scan-shift``) pushes patterns through every chain.
+Every flip-flop is a scan flip-flop (SDFH, which has only an inverted output, so each one
+inverts the bit that it passes on). Global placement stitches eight chains by location from ``scan_in[i]`` to
+``scan_out[i]``, and the clock-tree stage stitches them again once the gate copies exist: the
+flip-flops of one clock leaf follow each other, the leaves follow a serpentine over the die,
+and the order is cut into eight chains of 1,173 or 1,174 flip-flops. Of the 9,379 links
+between two flip-flops, 942 then join different clock leaves, against 7,051 in placement order,
+and hold repair after the tree needs 2,315 buffers instead of 7,409 (run R07). In ``shift`` the
+clock is 10 ns and ``scan_en`` is held at 1, so every clock gate is open and the SRAM chip
+enables are held low. A scan shift simulation of the final netlist (``make check-scan-shift``)
+pushes patterns through every chain.
 
 Verification
 ------------

@@ -33,9 +33,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # Setup repair takes the worst tenth of the failing endpoints: on all of them it ran for over
-# twenty minutes after the tree. The margin covers the 30 ps that R05 lost from here to extraction.
+# twenty minutes after the tree. With a margin of 30 ps the worst endpoint stopped at +13 ps and
+# the repair then cycled for over an hour without a gain (R07), so the margin is 10 ps and the
+# iterations are capped as after the tree; the ECO stage's threshold swaps take what extraction
+# costs.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 30 -repair_tns 10 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 dfm_apply_padding

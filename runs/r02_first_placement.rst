@@ -24,7 +24,7 @@ clocks, with placement parasitics. Hold is judged here with ideal clocks only.
      - +21.4
      - 0
      - +13.0
-     - no overflow; WNS -38.6 ps, TNS -6.3 ns
+     - no overflow, WNS -38.6 ps, TNS -6.3 ns
    * - R02b
      - 40
      - 44,434
@@ -32,7 +32,7 @@ clocks, with placement parasitics. Hold is judged here with ideal clocks only.
      - +34.1
      - 0
      - +13.0
-     - no overflow; WNS -44.7 ps, TNS -12.5 ns
+     - no overflow, WNS -44.7 ps, TNS -12.5 ns
    * - R02c
      - 40
      - 44,710
@@ -40,17 +40,17 @@ clocks, with placement parasitics. Hold is judged here with ideal clocks only.
      - -11.9
      - -11.9
      - +13.0
-     - no overflow, 22.7% usage; WNS -39.9 ps, TNS -30.2 ns
+     - no overflow, 22.7% usage, WNS -39.9 ps, TNS -30.2 ns
 
-R02b failed the floorplan check: the pin placer put ``upd_target[19]`` on the west edge of
+R02b failed the floorplan check. The pin placer put ``upd_target[19]`` on the west edge of
 the M7 corridor, because it centres pins on the end of their region. R02c keeps the pin
-regions 1 um clear of the corridor, and the check then passed all nine items. The pins moved,
-the placement with them, and the worst path lost 46 ps, which is the run-to-run spread at this
-size.
+regions 1 um clear of the corridor, and the check then passed all nine items. The pins moved
+and the placement with them, and the worst path lost 46 ps, which is the run-to-run spread at
+this size.
 
-The loop through the L1 is not the limit. Every one of the top paths starts at the update
-unit's input-buffer read pointer, which selects the head packet for decode, the bank-conflict
-test and the SRAM and L1 write enables:
+The loop through the L1 is not the limit. All of the top paths start at the read pointer of
+the update input buffer, which selects the head packet for decode, the bank-conflict test and
+the SRAM and L1 write enables:
 
 .. code-block:: text
 
@@ -66,14 +66,14 @@ test and the SRAM and L1 write enables:
                          -50.0 1160.0   library setup time
                                 -11.9   slack (VIOLATED)
 
-The read pointer's fanout to the head multiplexer costs 270 ps before any decode starts. The
-placement is within the 5% of the period (62 ps) that the trial netlist needed, so no RTL
+The fanout of the read pointer to the head multiplexer costs 270 ps before any decode starts.
+The placement is within the 5% of the period (62 ps) that the trial netlist needed, and no RTL
 change was made for it. Threshold swaps were held back until after the clock tree, where the
-SLVT share (17.7% here, limit 35%) leaves room; if repair there cannot close the path, the
-head packet's decode is the place for an RTL change.
+SLVT share (17.7% here, limit 35%) leaves room. If repair there cannot close the path, the
+decode of the head packet is the place for an RTL change.
 
 The placement picture (``r02_placement.png``) shows the even bank along the north edge ending
 short of the keep-out, the odd bank in the southeast corner, and the logic in the west and in
 the band between the rows.
 
-Not checked in these runs: clock tree, routing and hold with a real clock.
+These runs did not check the clock tree, routing, or hold with a real clock.

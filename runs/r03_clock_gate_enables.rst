@@ -12,10 +12,10 @@ only on gate enables, worst on the L1 entry gates:
                          199.1 1449.1   clock network delay (propagated)      (gate)
                          -67.9 1351.3   library setup time
 
-An earlier trial with the stock tree showed the same cause more plainly: the gate's clock
-arrived 190 ps before its flip-flops' (140.6 against 331.9 ps), and an L1 or queue write is
-decided late in the cycle (update head select, compare port, arbitration, entry decode), so the
-enable cannot settle before the gate's early edge.
+An earlier trial with the stock tree showed the same cause more plainly. There the clock of
+the gate arrived 190 ps before that of its flip-flops (140.6 against 331.9 ps). An L1 or queue
+write is decided late in the cycle (update head select, compare port, arbitration, entry
+decode), and the enable cannot settle before the early clock edge at the gate.
 
 Two fixes were tried side by side.
 
@@ -30,8 +30,8 @@ Two fixes were tried side by side.
        gates, ICGx5), tree built over the root net only
      - 45,349
      - -11.9 (R02c)
-     - WNS +17.1 ps, hold +11.1 ps at FF; +1.2 ps and +10.5 ps after global-route repair,
-       no overflow
+     - WNS +17.1 ps, hold +11.1 ps at FF, then +1.2 ps and +10.5 ps after global-route
+       repair, no overflow
    * - RTL: L1 and queue gates opened on any possible write, the write decision moved into
        the flip-flops' data path, LRU bits ungated
      - 53,496
@@ -40,8 +40,9 @@ Two fixes were tried side by side.
 
 The gate copies closed the enables without touching the RTL, while the RTL change cost 8,147
 cells (6% more area, die 182.6 x 146.1 um) for the same purpose. The RTL change was withdrawn
-and the flow keeps the gate copies. Every flip-flop still sits one gate below the tree, as the
-plan wants, and the copies sit beside their flip-flops, so the gate loses almost nothing to
-the tree.
+and the flow keeps the gate copies. Each flip-flop still sits one gate below the tree, as the
+plan requires. Because the copies sit beside their flip-flops, the gate loses almost nothing
+to the tree.
 
-Not checked here: the copies' effect on clock power, which the sign-off power figure includes.
+The effect of the copies on clock power was not checked in this run. The sign-off power
+figure includes it.

@@ -37,18 +37,18 @@ Setup is at SS and hold at FF, with placement or global-route wire estimates.
 The tree stage copies each of the 108 RTL clock gates into ICGx5 copies that drive at most
 twelve nearby flip-flops (733 copies), builds the tree over the root net only, and then hangs
 each SRAM clock pin on the nearest gate's clock net through BUFx12f buffers until it reaches
-the registers' mean latency. R03 gives the reason for the copies. Hold repair at FF added
+the mean latency of the registers. R03 gives the reason for the copies. Hold repair at FF added
 6,624 buffers (3.6% of area), most of them on scan inputs between gate groups, where the
 launching and capturing flops sit behind different copies.
 
 The clock nets that clock no register (root, trunk and the nets into the gate copies) are
-given the layer range M6 to M7, which the global router applies only to such nets; leaf nets
-keep M2 to M7. With the platform's 25% capacity reduction on M6 and M7 a trial global route
-overflowed by 216 on M7; without the reduction there it had none. The trunk is the tree
-builder's own H-tree, not the M6 trunk with two M7 spines that the plan sketches.
+given the layer range M6 to M7, which the global router applies only to such nets. Leaf nets
+keep M2 to M7. With the 25% capacity reduction of the platform on M6 and M7, a trial global
+route overflowed by 216 on M7, and without the reduction there it had none. The trunk is the
+H-tree of the tree builder, not the M6 trunk with two M7 spines that the plan sketches.
 
-The own clock script (``scripts/clock_tree.tcl``, placement estimates, no derate) on
-``4_cts.odb``:
+The project's clock script (``scripts/clock_tree.tcl``, placement estimates, no derate) gave
+on ``4_cts.odb``:
 
 .. code-block:: text
 
@@ -82,3 +82,6 @@ Detailed routing converged slowly on that congestion:
 
 Most of the violations after iteration 2 were end-of-line keep-outs and spacing on M2 and M3
 (723 eolKeepOut and 165 EOL on M2, 377 metal spacing on M3).
+
+This detailed route was lost, and R05 ran it again from ``5_global_route.odb``. Timing on
+extracted wires and sign-off were not reached in this run.

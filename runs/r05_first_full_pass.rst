@@ -1,9 +1,9 @@
 R05: first full pass to GDS and sign-off
 ========================================
 
-Every script that made this database is at commit 1805b28 (RTL at 188774e). The lost
-detailed route of R04 was run again from ``5_global_route.odb`` at 14 threads with
-the iterations capped at four (``ROUTE_END_ITER=3``) and the route kept with its markers
+The scripts that made this database are at commit 1805b28, and the RTL at 188774e. The lost
+detailed route of R04 was run again from ``5_global_route.odb`` at 14 threads, with the
+iterations capped at four (``ROUTE_END_ITER=3``) and the route kept with its markers
 (``ROUTE_ALLOW_MARKERS=1``), so that the pass could reach GDS and a whole sign-off run. The
 fourth iteration did most of the work:
 
@@ -19,14 +19,14 @@ fourth iteration did most of the work:
    Short                2      2
    eolKeepOut          15      1
 
-The finish stage first stopped with ``[ERROR DPL-0050] No fillers found for SLVTN``: fill cells
-must match the threshold implant of their neighbours, and only LVT fillers were listed. It now
-lists the fillers of all three flavours. Timing on the extracted wires in the finish stage gave
-setup -28.4 ps (TNS -0.98 ns) at SS and hold +7.7 ps at FF, against +1.2 and +10.5 ps at global
-route.
+The finish stage first stopped with ``[ERROR DPL-0050] No fillers found for SLVTN``. Fill
+cells must match the threshold implant of their neighbours, and only LVT fillers were listed.
+The finish stage now lists the fillers of all three flavours. Timing on the extracted wires
+in the finish stage gave setup -28.4 ps (TNS -0.98 ns) at SS and hold +7.7 ps at FF, against
++1.2 and +10.5 ps at global route.
 
 ``signoff run signoff/kalonji_btb.toml --record`` then ran whole, in both modes at SS, TT and
-FF. What failed, with the command's own lines:
+FF. The failures, as the command reported them:
 
 .. code-block:: text
 
@@ -51,9 +51,9 @@ FF. What failed, with the command's own lines:
 The worst setup path at SS runs from the decision's pair register through the odd refill's
 L1 compare and way choice into a gate copy's enable (arrival 1,374.5 ps, required 1,346.1 ps).
 The gate copy's clock arrives at 178.7 ps, 80.6 ps before that of the launching flip-flop
-(259.3 ps), which sits behind a gate of its own; with 1,115 ps of logic and the gate's 55.6 ps
-setup that leaves the miss. The worst hold path at FF in
-``shift`` is a port input straight into the update buffer:
+(259.3 ps), which sits behind another gate. With 1,115 ps of logic and the 55.6 ps setup
+time of the gate, that leaves the miss. The worst hold path at FF in ``shift`` is a port
+input straight into the update buffer:
 
 .. code-block:: text
 
@@ -70,8 +70,9 @@ clock slew misses sit behind gate copies that drive up to twelve flip-flops over
 wires. The LVS shorts are three of the router's four shorts.
 
 The run took 25 minutes. Its verdict was FAIL rather than OPEN because ``signoff/pending``
-was written while it ran; every failed item now has a row there, and a run of the four
-failed groups alone (``--only slack,clocks,lvs,routing``) then ended OPEN for each of them. The figures went into
+was written while it ran. Each failed item now has a row there, and a run of the four failed
+groups alone (``--only slack,clocks,lvs,routing``) then ended OPEN for each of them. The
+figures went into
 ``runs/signoff.csv`` (``--record``): 45,341 synthesized cells, die 25,216 um2, core
 24,530 um2, standard-cell area 8,321 um2, 423 mm of signal wire, and 42.7 mW on the workload
 at TT.
@@ -81,7 +82,7 @@ Passed: lock, design, bench, coverage (100% of 350 lines and 149 branches), muta
 placement, macros, grid, parasitics, electrical, corners, sdc, constrained, exceptions, power,
 ir (1.06% on VDD, 0.77% on VSS) and drc (on 54 of 270 windows, as the command samples them).
 
-The project's own checks on this database:
+The project's checks on this database:
 
 .. list-table::
    :header-rows: 1
@@ -89,14 +90,16 @@ The project's own checks on this database:
    * - Check
      - Result
    * - clock tree, with the finish stage's SPEF
-     - skew 63.9, 49.1, 41.8 ps and insertion 275.8, 203.5, 164.6 ps at SS, TT, FF: pass
+     - pass, with skew 63.9, 49.1, 41.8 ps and insertion 275.8, 203.5, 164.6 ps at SS, TT,
+       FF
    * - DFM report
-     - corridor empty (pass); padding intact on 20,328 cells (pass); 247 of 394 trunk nets
-       with M5 segments more than 0.5 um from a pin (fail)
+     - corridor empty (pass), padding intact on 20,328 cells (pass), and 247 of 394 trunk
+       nets with M5 segments more than 0.5 um from a pin (fail)
    * - scan shift (netlist after the tree)
-     - eight chains of 1,209 or 1,210 flip-flops: pass
+     - pass, with eight chains of 1,209 or 1,210 flip-flops
    * - four-state reset (netlist after the tree)
      - pass
 
-The layout picture is ``r05_routed.png``. Next: an ECO stage on the routed database for the
-31 markers, the setup and hold misses and the clock slew, and a reading of the trunk segments.
+The layout picture is ``r05_routed.png``. The 31 markers, the setup and hold misses and the
+clock slew were left to an ECO stage on the routed database (R05e), and the trunk segments
+were left to be examined.

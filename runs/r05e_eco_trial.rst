@@ -1,10 +1,10 @@
 R05e: ECO stage tried on the routed database of R05
 ===================================================
 
-The ECO stage (``flow/eco.tcl``) was written against R05's ``5_route.odb`` (RTL 188774e),
+The ECO stage (``flow/eco.tcl``) was written against ``5_route.odb`` of R05 (RTL 188774e),
 which kept 31 router markers and missed setup by 28.4 ps on extracted wires. The script of
 commit 8de570f and the one of 9eb013b were tried there at six threads, with the output in a
-scratch folder. None of these databases went on to sign-off.
+scratch folder.
 
 Three attempts failed first, and each changed the script:
 
@@ -21,12 +21,12 @@ Three attempts failed first, and each changed the script:
   extraction and threshold swaps alone, without the incremental global router
   (``Completing 60% with 1513690 violations``). Both runs were stopped.
 * The same detailed route on the database as loaded, before any extraction, kept the markers
-  (31, then 37 after each of three iterations), so the router does not clear them in place.
+  (31, then 37 after each of three iterations). The router does not clear them in place.
 
-The stage of 9eb013b works in this order. The signal nets named in the first route's marker report
-lose their wires and are routed again before anything else runs; then the wires are extracted,
-and setup is repaired by moving cells on the failing paths to the SLVT cell of the same size,
-which needs no new wire. A cell with less than 20 ps of hold slack is left alone.
+The stage of 9eb013b works in this order. First the signal nets named in the marker report of
+the first route lose their wires and are routed again. Then the wires are extracted, and setup
+is repaired by moving cells on the failing paths to the SLVT cell of the same size, which
+needs no new wire. A cell with less than 20 ps of hold slack is left alone.
 
 .. code-block:: text
 
@@ -60,7 +60,9 @@ which needs no new wire. A cell with less than 20 ps of hold slack is left alone
      - 37.7 min
 
 The hold figure (-17.9 ps at FF) is against the flow SDC of this commit, which now sets a
-minimum input delay of 0 on the data inputs, as shift mode allows; R05 was repaired against
-50 ps, so its port inputs miss here. From R06 on the flow repairs hold against 0. The ECO
+minimum input delay of 0 on the data inputs, as shift mode allows. R05 was repaired against
+50 ps, and its port inputs miss here. From R06 on the flow repairs hold against 0. The ECO
 stage inserts no hold buffer, since new cells need new global routes, which is the step that
-failed above. Sign-off was not run on this database.
+failed above.
+
+Sign-off was not run on any of these databases.

@@ -1,5 +1,5 @@
 R06: RTL of the second review, through the ECO stage to GDS and sign-off
-=======================================================================
+========================================================================
 
 The RTL of 70587a4 (lookup read flags, re-read in the decision cycle, the stored offset in the
 metadata, a three-entry in-flight record) went through the whole flow at eight threads. The
@@ -15,7 +15,7 @@ flow changed with it, each change aimed at a miss of R05:
 * The route stops after sixteen iterations, and an ECO stage follows it (run R05e).
 
 Synthesis gave 43,342 cells (45,349 before the review), and the floorplan script sized the
-die from them at 50%: 175.878 x 140.670 um. The tree stage made 813 gate copies of the 108
+die from them at 50% to 175.878 x 140.670 um. The tree stage made 813 gate copies of the 108
 RTL gates, and hold repair after the tree inserted 7,411 buffers, most of them on scan paths.
 Global routing had no overflow. The detailed route converged by itself this time:
 
@@ -59,7 +59,7 @@ Global routing had no overflow. The detailed route converged by itself this time
      - 8,087
 
 The first sign-off run of this database was stopped once the drc group had reported, because
-it had found a fault of the ECO stage itself:
+that group had found a fault in the ECO stage:
 
 .. code-block:: text
 
@@ -68,24 +68,24 @@ it had found a fault of the ECO stage itself:
    fail rule/V1.M2.EN.2: 15361 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks
         have none
 
-The ECO stage had extracted the wires in its own session and then written its database.
-Extraction rewrites each net's wire as one chained path, and the DEF written from it gave
+The ECO stage had extracted the wires in the same session and then written its database.
+Extraction rewrites the wire of each net as one chained path, and the DEF written from it gave
 KLayout M2 jogs between two V2 vias (``VIA23 ( * 32283 ) VIA23 ( 9120 * )``) that the GDS
-lost; the routed database itself writes them as separate segments. Extraction now runs in a
-session of its own (``flow/extract.tcl``), and no database is written after it. The same run
-also showed the last misses that the ECO stage now takes, both without a wire change:
+lost. The routed database itself writes them as separate segments. Extraction now runs in a
+separate session (``flow/extract.tcl``), and no database is written after it. The same run
+also showed the last misses that the ECO stage now handles, both without a wire change:
 
-* hold in shift mode at SS: -3.0 ps on ``scan_in[1]`` into the first flop of a chain. The
+* Hold in shift mode at SS, -3.0 ps on ``scan_in[1]`` into the first flop of a chain. The
   flow repairs hold at FF, but an input with no minimum delay meets the long SS clock at its
-  first flop. Cells on paths within 10 ps of a hold miss at either corner move to the next
-  slower threshold (one cell here: +14.3 ps at SS in the flow's timing);
-* slew at SS: up to 332.6 ps against 320 on ten scan-enable pins of clock gates. Drivers of
-  nets with a pin over 300 ps move to SLVT.
+  first flop. Cells on paths within 10 ps of a hold miss at either corner now move to the
+  next slower threshold (one cell here, +14.3 ps at SS in the flow's timing).
+* Slew at SS, up to 332.6 ps against 320 on ten scan-enable pins of clock gates. Drivers of
+  nets with a pin over 300 ps now move to SLVT.
 
 With both changes the ECO stage moved 37 cells to SLVT for setup, one to a slower threshold
-for hold and nine drivers to SLVT for slew; the finish stage then gave setup +8.1 ps at SS and
-hold +8.9 ps at FF on its own extraction. The whole sign-off run (``signoff run
-signoff/kalonji_btb.toml --record``, 15 min) passed every group but one:
+for hold and nine drivers to SLVT for slew. The finish stage then gave setup +8.1 ps at SS and
+hold +8.9 ps at FF on its extraction. The whole sign-off run (``signoff run
+signoff/kalonji_btb.toml --record``, 15 min) passed all groups but one:
 
 .. code-block:: text
 
@@ -98,10 +98,10 @@ signoff/kalonji_btb.toml --record``, 15 min) passed every group but one:
          fail slew/func/FF: 1 pins over; worst place7964/A 0.3208 ns (at most 0.32)
    SIGNOFF FAIL kalonji_btb (not signed off): 27 passed; failed: electrical
 
-The last pin is driven by a BUFx6f that is already SLVT, so a threshold swap cannot help, and
-a larger driver changes the footprint and needs a routing ECO, which the stage does not do
-yet. It stands in ``signoff/pending`` for both modes; the electrical group run again with that
-list ends OPEN.
+The remaining pin is driven by a BUFx6f that is already SLVT, and a threshold swap cannot
+help. A larger driver changes the footprint and needs a routing ECO, which the stage does not
+do yet. The pin is listed in ``signoff/pending`` for both modes, and the electrical group run
+again with that list ends OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ list ends OPEN.
    * - power on the workload at TT (mW)
      - 42.7
      - 42.4
-   * - skew and insertion at SS, own script (ps)
+   * - skew and insertion at SS, project clock script (ps)
      - 63.9, 275.8
      - 51.0, 265.7
    * - SLVT share
@@ -140,11 +140,17 @@ list ends OPEN.
      - 247 of 394 (gate inputs counted as trunk)
      - 58 of 99
 
-The project's checks on the final database: floorplan, four-state reset (RTL, synthesized and
-final netlists), scan shift through all eight chains, SLVT share and the clock script pass, and
-each fails on its bad input. The DFM report passes the corridor and the padding and fails the
-trunk rule. The trunk report now follows the specification's words (root through the cluster
-buffers); the nets into the gates run on the signal layers. The remaining jogs are M5 and M4
-runs of up to 12 um from an M6 track down to a cluster buffer's pin, where the router found
-the M6 tracks beside the pin taken; moving the cluster buffers under free M6 tracks, or
-routing the trunk before the signal nets, was not tried.
+On the final database the following project checks pass, and each fails on its bad input:
+
+* floorplan
+* four-state reset (RTL, synthesized and final netlists)
+* scan shift through all eight chains
+* SLVT share
+* clock script
+
+The DFM report passes the corridor and the padding and fails the trunk rule. The trunk report
+now follows the wording of the specification (root through the cluster buffers), and the nets
+into the gates run on the signal layers. The remaining jogs are M5 and M4 runs of up to 12 um
+from an M6 track down to the pin of a cluster buffer, where the router found the M6 tracks
+beside the pin taken. Moving the cluster buffers under free M6 tracks, or routing the trunk
+before the signal nets, was not tried.
