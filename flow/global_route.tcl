@@ -33,12 +33,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # Setup repair takes the worst tenth of the failing endpoints: on all of them it ran for over
-# twenty minutes after the tree. With a margin of 30 ps the worst endpoint stopped at +13 ps and
-# the repair then cycled for over an hour without a gain (R07), so the margin is 10 ps and the
-# iterations are capped as after the tree; the ECO stage's threshold swaps take what extraction
-# costs.
+# twenty minutes after the tree. Each move here waits for the incremental global route, and
+# the repair stops gaining within about fifty moves and then cycles between the same states:
+# for over an hour with a margin of 30 ps, and from the 50th move on with 10 ps (R07). The
+# moves are therefore capped at 60 a phase, and the ECO stage's threshold swaps on extracted
+# wires take the rest.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 60 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 dfm_apply_padding
