@@ -16,15 +16,21 @@ if {![grt::have_routes]} { error "5_global_route.odb holds no global routes" }
 set block [ord::get_db_block]
 set trunk [dict create]
 foreach net [dfm_trunk_nets] { dict set trunk [$net getName] 1 }
+# The router refuses guides on special nets (DRT-0218), so the held nets lose theirs for the trunk
+# route and get them back from a guide file.
+set guide_file $::env(FLOW_DIR)/5_global_route.guide
+write_guides $guide_file
 set held {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $trunk [$net getName]]} continue
+    $net clearGuides
     $net setSpecial
     lappend held $net
 }
 puts "Trunk route: [dict size $trunk] trunk nets, [llength $held] nets held"
 detailed_route -output_drc $::env(FLOW_DIR)/reports/trunk_drc.rpt -verbose 1 -droute_end_iter 8
 foreach net $held { $net clearSpecial }
+read_guides $guide_file
 puts "Router markers after the trunk route: [router_markers $::env(FLOW_DIR)/reports/trunk_drc.rpt]"
 
 # Detailed route
