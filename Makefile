@@ -138,7 +138,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-fourstate check-fourstat
 
 .PHONY: signoff own-checks
 signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds views
-	signoff run signoff/kalonji_btb.toml --out $(SIGNOFF_OUT) | tee build/signoff.log; \
+	signoff run signoff/kalonji_btb.toml --record --out $(SIGNOFF_OUT) | tee build/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_ODB=$(FINAL_ODB) CTS_ODB=$(FINAL_ODB) \
 		SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS.spef \

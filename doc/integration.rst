@@ -1,67 +1,186 @@
 Integration notes
 =================
 
-Kalonji-BTB is delivered as a hard macro for the core's front end. This page is for the core
-integrator: what the views are, how the block is hooked up, and what the core must do around
-it.
+Kalonji-BTB is delivered to the core's front end as the flat hard macro ``kalonji_btb``, a
+175.878 x 140.670 um block on ASAP7 that runs on the core clock at 800 MHz (SS, 0.63 V,
+100 C). Its signal pins sit on the west, south and north edges, a 10 um corridor on M7 crosses
+it from north to south for the core's buses, and its northeast corner is left free for the
+core.
+
+Figures on this page name the run that made them. The latest is R06, which is not signed off.
+One pin's slew at FF is 0.8 ps over the limit (R06), and 58 of 99 clock trunk nets jog below M6
+more than 0.5 um from a pin (R06). Views built from its database serve trial integration only.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views/``. They
-were last built from the database of run R06, which passes sign-off but for one pin's slew at
-FF and is not signed off, so they serve trial integration only.
+``make views`` builds every view from the final database (``build/flow/6_final.odb``) into
+``build/views/``. ``make update-views`` copies the abstract, the timing models and the
+constraints into the committed folder ``views/``, and ``make signoff`` builds the views again
+so that sign-off can hold the committed copies equal to them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Made by
+     - Committed
    * - layout
      - ``kalonji_btb.gds``
-     - ASAP7 layers; the SRAM cells are empty, since the kit has no layout for them
+     - ``make final`` (KLayout, ``flow/backend.mk``), copied by ``make views``
+     - no
    * - abstract
      - ``kalonji_btb.lef``
-     - pins on M4 (west), M5 (north and south) and M6 (``clk``), power pins on M9; obstructions
-       on every layer except the corridor on M7 and the keep-out
-   * - timing
-     - ``kalonji_btb_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one model per corner, each written in a session with only that corner loaded, from an
-       SDC without the port driver
+     - ``make views``, ``flow/views.tcl`` and ``flow/views_lef.tcl``
+     - yes
+   * - timing, one model per corner
+     - ``kalonji_btb_SS.lib``, ``kalonji_btb_TT.lib``, ``kalonji_btb_FF.lib``
+     - ``make views``, ``flow/views.tcl``, one session per corner
+     - yes
    * - netlist
      - ``kalonji_btb.v``
-     - final netlist with scan chains, clock tree and gate copies, without fill and taps
+     - ``make views``, ``flow/views.tcl`` in the SS session
+     - no
    * - parasitics
      - ``kalonji_btb.spef``
-     - one extraction, since the kit has one set of RC rules
-   * - constraints
+     - ``make final`` (``flow/finish.tcl``), copied by ``make views``
+     - no
+   * - constraints, one file per mode
      - ``kalonji_btb.func.sdc``, ``kalonji_btb.shift.sdc``
-     - each mode as the timer resolved it at the slow corner, in a session of its own; the
-       port driver left out of both
+     - ``make views``, ``flow/views.tcl`` at SS, one session per mode
+     - yes
+
+The layout has empty SRAM cells, since the kit has no layout for ``fakeram_256x64``. The
+netlist holds the scan chains, the clock tree and the gate copies, but no fill or tap cells. The
+parasitics come from one extraction, because the kit has one set of RC rules.
+
+The tools write into ``build/views/work/``. ``scripts/committed_view.sh`` then puts two comment
+lines naming the generator at the top of each committed view and writes it to ``build/views/``,
+from where ``make update-views`` copies it to ``views/``. The header names no run, date or path, so a rebuild of
+the same database gives the same bytes. With the options in ``flow/views.tcl`` the tools write
+no date or build path either (``write_sdc`` runs with ``-no_timestamp``), and the script stops
+if a view holds one. Sign-off holds each file in ``views/`` equal to its twin in
+``build/views/``, with Liberty figures allowed to differ by 1% or 0.5 ps.
+
+Each timing model is written in a session with only that corner's libraries loaded, because a
+model written with several corners loaded takes the slow clock-to-output at every corner. The
+models are written from the functional SDC without the port driver, which
+``write_timing_model`` would otherwise count into every arc, on the extracted wires with
+propagated clocks.
 
 The abstract tool obstructs the whole die on every layer that holds a shape. The flow splits
-each obstruction around the 10 um corridor on M7 and around the 25 x 25 um keep-out on every
-layer, taking the corridor box from the DFM rules and the keep-out from its placement blockage
-in the database. It then reads the abstract back and fails the build if an M7 obstruction
-overlaps the corridor, if any obstruction overlaps the keep-out, if the obstructed area
-elsewhere changed, or if any pin shape differs. ``make check-views-bad`` runs that check on
-the unsplit abstract and passes only when the check fails on the corridor and the keep-out.
+each obstruction around the corridor on M7 and around the keep-out on every layer, taking the
+corridor box from the DFM rules and the keep-out from its placement blockage in the database.
+It then reads the abstract back and fails the build if an M7 obstruction overlaps the
+corridor, if any obstruction overlaps the keep-out, if the obstructed area elsewhere changed,
+or if any pin shape differs. ``make check-views-bad`` runs that check on the unsplit abstract
+and passes only when the check fails on the corridor and the keep-out.
 
 The project's SDCs take their port budgets from the sign-off command's helper, which the
 core's flow does not have. The SDC views hold the resulting delays as plain commands, each
 referred to the clock pin of the register nearest the block's mean clock arrival, and they
-source no file. The build fails if either view still does.
+source no file. The build fails if either view still does. The port driver is left out of
+both, so the core's flow supplies its own.
+
+Pins
+----
+
+Every budget counts from the block's mean clock arrival at its registers. For an input it is
+the latest arrival after the clock edge, and new data may arrive 50 ps after the edge at the
+earliest. For an output it is the time that the core's logic needs after the pin before its
+next edge, and the minimum is 0. In scan shift every port has 4 ns, with a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Edge
+     - Layer
+     - Budget in func (ps)
+   * - ``clk``
+     - in
+     - west, y = 70.335 um
+     - M6
+     - clock, 1,250 period
+   * - ``pred_valid``, ``pred_seq[3:0]``, ``pred_addr[46:0]``, ``pred_taken``,
+       ``pred_offset[3:0]``, ``pred_target[46:0]``, ``pred_override``, ``pred_meta[8:0]``
+     - out
+     - west
+     - M4
+     - 450
+   * - ``pred_ready``
+     - in
+     - west
+     - M4
+     - 600
+   * - ``redirect_valid``, ``redirect_addr[46:0]``
+     - in
+     - west
+     - M4
+     - 600
+   * - ``upd_valid``, ``upd_op[1:0]``, ``upd_addr[46:0]``, ``upd_taken``, ``upd_type[1:0]``,
+       ``upd_target[46:0]``, ``upd_meta[8:0]``
+     - in
+     - south, x 0 to 81.9 um
+     - M5
+     - 650
+   * - ``upd_ready``
+     - out
+     - south, x 0 to 81.9 um
+     - M5
+     - 650
+   * - ``rst_n``, ``scan_en``, ``scan_in[7:0]``
+     - in
+     - north, x 0 to 64.0 um
+     - M5
+     - 650
+   * - ``scan_out[7:0]``
+     - out
+     - north, x 0 to 64.0 um
+     - M5
+     - 650
+   * - ``VDD``, ``VSS``
+     - supply
+     - straps across the block
+     - M9
+     -
+
+The south pins stop 1 um short of the corridor, and the north pins stay west of the even SRAM
+bank. No pin lies in the corridor or the keep-out.
 
 Clock and reset
 ---------------
 
-``clk`` enters on M6 at the middle of the west edge and is the core clock at 800 MHz; the
-block has no other clock and no crossing. ``rst_n`` is synchronous and active low. It goes to
-the reset logic without a port register, so the core must deliver it 650 ps before the edge,
-measured from the block's mean clock arrival. Hold ``rst_n`` low for at least one cycle; the
-block then spends 256 cycles clearing the L2 with ``upd_ready`` low, while predictions still
-run sequentially after the first redirect.
+``clk`` enters on M6 at the middle of the west edge and is the core clock at 800 MHz. The
+block has no other clock and no crossing. Its tree reaches every flip-flop and SRAM clock pin
+with the insertion delay and skew below, measured on extracted wires by the project's clock
+script. The timing models count their arcs from the ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - SS
+     - 265.7 (R06)
+     - 51.0 (R06)
+   * - TT
+     - 200.6 (R06)
+     - 43.8 (R06)
+   * - FF
+     - 165.2 (R06)
+     - 40.0 (R06)
+   * - limit
+     - 350
+     - 80
+
+``rst_n`` is synchronous and active low. It goes to the reset logic without a port register,
+within its 650 ps budget. Hold ``rst_n`` low for at least one cycle. The block then clears the
+L2 for 256 cycles with ``upd_ready`` low, and ``upd_ready`` rises in the 257th cycle. The
+predictor starts at the first redirect and predicts sequentially until the clearing ends.
 
 Channels
 --------
@@ -69,29 +188,86 @@ Channels
 Predictions leave on a valid/ready channel, and ``pred_ready`` pops the output buffer in the
 same cycle, so fetch must drive it within 600 ps of the edge. Fetch must drop predictions that
 it takes in the cycle of a redirect and the cycle after it, and must handle override packets
-as the interface describes. Completion must return the ``pred_meta`` of the prediction that
-fetched a block with every resolved branch of that block as ``upd_meta``, unchanged and
-whatever the branch's offset. A branch update whose ``upd_meta`` names the wrong way writes that way anyway,
-which costs a duplicate that the block later removes, never a wrong prediction beyond a miss.
+as the interface page (Kalonji-BTB interface, "Prediction channel") describes. Completion must
+return the ``pred_meta`` of the prediction that fetched a block with every resolved branch of
+that block as ``upd_meta``, unchanged and whatever the branch's offset. A branch update whose
+``upd_meta`` names the wrong way writes that way anyway, which costs a duplicate that the block
+later removes, never a wrong prediction beyond a miss.
 
 Floorplan and routing
 ---------------------
 
-The core may route over the block on M8 and M9 only where the block's power straps allow, and
-on M7 through the 10 um corridor in the middle third of the block, which holds no block wire
-or pin. The 25 x 25 um keep-out at the northeast corner is free on every layer for the core's
-thermal and process monitor.
+Two areas of the block belong to the core. The abstract leaves both free, and on every other
+part of every layer that holds block metal it obstructs the whole outline, so the core's
+signals cross the block only in the corridor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Place (um, origin at the southwest corner)
+     - Free on
+   * - corridor
+     - x 82.939 to 92.939, full height
+     - M7
+   * - keep-out
+     - x 150.878 to 175.878, y 115.670 to 140.670
+     - every layer
+
+The corridor holds no block wire, via landing or pin, and the block's M7 power straps are left
+out of it while M6 carries power across. The keep-out holds no cell, wire, pin or part of the
+grid, and is meant for the core's thermal and process monitor.
 
 Power
 -----
 
-Power and ground pins are straps on M9. The static drop inside the block was computed with
-2.0 mW in each SRAM and all eight active. The core's own grid adds its drop on top of the
-block's, so the chip budget must cover both.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide at a pitch of
+21.6 um, and the core's grid connects to them. Inside the block the grid runs down through M8,
+M7, M6 and M5 straps to the M1 and M2 rails, and each SRAM has its own M5 straps across its
+supply pins.
+
+The static drop inside the block is its own share of the chip's drop, measured from its M9
+pins with 2.0 mW in each SRAM and all eight active. The core's grid adds its drop on top, from
+the chip's supply to these pins, so the chip budget must hold both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirement
+     - Block
+   * - static drop, worst rail
+     - 3% of the supply on each rail
+     - 1.50% (R06)
+   * - power on the workload at TT
+     - recorded
+     - 42.4 mW (R06)
 
 Test
 ----
 
-In scan shift, ``scan_en`` is high, the clock gates are open and the SRAM chip enables are
-held low. There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, which invert. The
-shift clock is 100 MHz, with 4 ns budgets on every port.
+In scan shift ``scan_en`` is high, every clock gate is open and the SRAM chip enables are held
+low, so shifting never writes the L2. The shift clock is 100 MHz (10 ns). There are eight
+chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,173 or 1,174 flip-flops each (R06).
+
+Every flip-flop is an SDFH, which has only an inverted output, so each flip-flop inverts the
+bit that it passes on. A chain therefore inverts when it holds an odd number of flip-flops and
+inverters. ``make check-scan-shift`` traces each chain of the final netlist, prints its length
+and whether it inverts, and shifts patterns through it. Test patterns must take each chain's
+polarity from that report.
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure or check
+     - Why it is an estimate or partial
+   * - every timing path through an SRAM, in all three timing models
+     - the kit's SRAM model is typical only and is read at every corner, and the SDCs derate its
+       cells by 10%
+   * - static drop and power
+     - each SRAM is counted at 2.0 mW
+   * - layout checks of the SRAMs
+     - the SRAM cells in the GDS are empty, so DRC and LVS do not reach inside an SRAM

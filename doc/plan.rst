@@ -135,10 +135,15 @@ buffers, with no buffer between the gate and the flip-flop.
 The tree builder builds the tree above the gates, and the tree's trunk, from the root through
 the cluster buffers, runs on M6 and M7 only. The cluster nets, from the cluster buffers into
 the gates, and the leaf nets below the gates use the signal layers. The trunk is the tree
-builder's own H-tree. An M6 trunk from the west pin along the middle of the die with M7 spines
-at about a quarter and three quarters of the width, clear of the corridor, was planned but is
-not built. Skew is held within 80 ps and insertion delay within 350 ps, both measured over
-flip-flop and SRAM clock pins.
+builder's own H-tree, not the M6 trunk from the west pin with M7 spines at a quarter and three
+quarters of the width that this plan first named. With the gate copies at the leaves the
+H-tree meets both clock targets with room to spare (skew 51.0 ps and insertion delay 265.7 ps
+at SS in run R06), and a hand-built trunk would have to be balanced against 945 gated leaves
+by hand. What the trunk rule needs is a clean approach from M6 down to each cluster buffer,
+and the spine shape does not give that either: in run R07 the trunk routed alone, with no
+signal net in the way, still ran a quarter of its length on M4 and M5 near its pins. Skew is
+held within 80 ps and insertion delay within 350 ps, both measured over flip-flop and SRAM
+clock pins.
 
 Timing budget
 -------------

@@ -27,5 +27,20 @@ if {$::env(PICTURE) eq "layout"} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing rebuild
     save_image -area $die -resolution 0.1 $reports/congestion.png
+
+    # The L1 flop array and its read muxes, found by the instances of the L1 module
+    set xs {}
+    set ys {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match u_l1.* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} { error "no L1 instances found for the flop array picture" }
+    set area [lmap value [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] { ord::dbu_to_microns $value }]
+    puts "Flop array picture: $area um"
+    save_image -area $area -resolution 0.05 $reports/congestion_flop_array.png
 }
 exit

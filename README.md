@@ -8,12 +8,8 @@ a flat hard macro on ASAP7 for 800 MHz at SS (0.63 V, 100 C).
 
 ![Routed design (R06): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r06_routed.png)
 
-**Status: not signed off.** The whole sign-off run of R06 (scripts of dc2c6b4, RTL frozen at
-70587a4) passes every check but one pin's slew at FF, 0.8 ps over the limit, and the project's
-DFM report still finds trunk nets with jogs below M6 near their pins. Both stand in
-`signoff/pending` with their figures; the electrical group run again with them listed ends
-OPEN. Figures below come
-from the run named beside them; each run's record in `runs/` names its commit.
+**Status: not signed off.** The latest complete run is R06 (scripts of dc2c6b4): its whole sign-off run passes every check but one pin's slew at FF, 0.8 ps over the limit, and the project's DFM report still finds trunk nets with jogs below M6 near their pins. Both stand in `signoff/pending`. Run R07, with the scan chains stitched again by clock leaf and slew margins in repair, is being routed; its record so far is `runs/r07_closure.rst`. Figures below come from the
+run named beside them; each run's record in `runs/` names its commit.
 
 ## Targets and results
 
@@ -23,7 +19,7 @@ from the run named beside them; each run's record in `runs/` names its commit.
 | Hold | met at every corner, 10 ps uncertainty | +9.1 ps in func at FF, +9.1 ps in shift at FF, +10.7 ps in shift at SS | R06 |
 | Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 | bench `+test=workload` |
 | L2 hit to fetch redirect | at most 5 cycles | 4, also for the review cases R14 and R15 | bench `+test=l2_override`, `+test=review_loop` |
-| Cells | about 50,000 estimated | 43,342 synthesized at 40 L1 entries; 51,910 placed with scan, tree and repair | R06 |
+| Cells | about 50,000 estimated | 43,342 synthesized at 40 L1 entries; 51,910 placed with scan, tree and repair (R06); R07 has 5,094 fewer hold buffers after the tree | R06, R07 |
 | Outline | 1.25:1, 50% starting utilization | die 175.878 x 140.670 um (1.2503:1), 49.8% start, 57.2% final | R06 |
 | Keep-out, pin edges, macro rows, corridor blockage | as planned | floorplan check passes on the final database | R06 |
 | Padding on flops and cells with five or more signal pins | one site each side | intact on 20,196 cells after routing | R06 |
@@ -59,14 +55,16 @@ Other targets:
 | `make check-fourstate` | four-state reset simulation of the RTL in Icarus |
 | `make check-scan-shift` | shift through every chain of the placed netlist |
 | `make check-vt-share` | SLVT share of the placed cells |
-| `make final` | clock tree, repair, global and detailed routing, the ECO stage, fill, final database, DEF and GDS |
-| `make eco` | the ECO stage on the routed database: the nets at router markers routed again, then setup, hold and slew by threshold swaps on extracted wires |
-| `make signoff` | the whole sign-off run, then every own check with its bad input |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC into `build/views/` |
+| `make final` | clock tree with the scan chains stitched again by clock leaf, repair, global and detailed routing, the ECO stage, fill, final database, DEF and GDS |
+| `make eco` | the ECO stage on the routed database: nets at router markers routed again, setup, hold and slew by threshold swaps on extracted wires, and SLVT drivers that still miss the slew limit grown one size with an incremental route |
+| `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and the SDC of each mode into `build/views/` |
+| `make update-views` | copies the abstract, the three Liberty models and the two SDCs into `views/`, which sign-off then holds equal to a new build |
+| `make images` | the routed layout and the global-route congestion, whole and over the L1 flop array, into `build/flow/reports/` |
+| `make signoff` | every stage from an empty build folder to GDS and the views, the whole sign-off run with `--record`, then every own check with its bad input |
 | `.ci/run` | everything that CI runs |
 
 Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache
-folder.
+folder. Placement gives the same database at any thread count.
 
 ## Repository
 
@@ -76,19 +74,31 @@ folder.
 | `tb/` | reference model and self-checking top-level bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | the project's own checks |
-| `tests/cases/` | bad inputs that each own check must fail on |
-| `signoff/` | sign-off configuration and the locked limits |
+| `scripts/` | the project's own checks and reports |
+| `tests/cases/` | bad inputs that each own check must fail on, and the ECO resize trial |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `views/` | hand-off abstract, timing models and mode SDCs, generated by `make update-views` |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each |
 
+## Closed
+
+- The outline is the locked freeze outline, fixed in the flow settings and held by the floorplan check.
+- Hold buffers after the tree: the scan chains are stitched again by clock leaf after the tree, which took hold repair from 7,409 to 2,315 buffers on the same tree (R07).
+- Global-route setup repair no longer cycles for hours: it is capped at 60 moves a phase (R07).
+
 ## Open
 
-- Every item in `signoff/pending`: one pin's slew at FF, which needs a larger driver and so a
-  routing ECO (the ECO stage only swaps thresholds), and the trunk jogs below M6.
-- The planned trunk shape (an M6 trunk with two M7 spines); the tree builder's H-tree is used.
-- The ECO stage inserts no cell: new cells need new global routes, and the incremental global
-  router failed on the routed database (R05e).
-- CI took 21.8 minutes in a clean clone, against an aim of 20; global placement is half of it.
-- `make signoff` has not yet run from an empty build folder in one go; R06 ran its stages in
-  sequence from the cache.
+- Every item in `signoff/pending`: one pin's slew at FF (R06) and the trunk jogs below M6 (R06).
+  R07 repairs with 20% slew and capacitance margins and can grow an SLVT driver in the ECO stage
+  with an incremental route; its routed result is not in yet.
+- The trunk jogs: routing the trunk before the signal nets was tried in R07 and withdrawn (the
+  trunk alone still ran a quarter of its length on M4 and M5); moving the cluster buffers clear
+  of the M5 and M6 straps is the next attempt.
+- CI took 21.8 minutes after R06, against an aim of 20. R07's breakdown puts synthesis (ABC),
+  timing-driven placement and early sign-off on the critical path; the checks now run beside
+  early sign-off, and reaching 20 minutes needs a change to synthesis or placement.
+- `make signoff` from an empty build folder in one go: started from a fresh clone four times in
+  R07; three starts were stopped for flow faults found in the cache build, and the fourth was
+  stopped in detailed routing so that the cache build could finish within the session.
+- Release 1.0 and its hand-off views from the closing database.
