@@ -99,8 +99,9 @@ gives the state at the commit that the README names.
        at TT against the 60 ps limit), and gated and ungated branches differ by about 60 ps
        at SS, most of the 80 ps skew budget.
      - high
-     - The tree builder buffers below each gate, and the other register groups are gated by
-       their real enables, so that each flop sits one gate below the cluster buffers.
+     - Each RTL gate is copied into ICGx5 copies that drive at most twelve nearby flops
+       directly, split again while their flops span more than 50 um, and the ungated flops
+       get two buffers, so that each flop sits one gate below the cluster buffers.
      - clock-tree run, with clock slew from sign-off and skew and insertion delay from the
        project's clock script
      - sign-off clock slew 43.3 ps at TT in R06 (85.4 ps in R05, before the gate groups were

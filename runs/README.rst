@@ -168,6 +168,26 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,705
      - 51,910
+   * - R07 tree, repaired, scan chains stitched again by clock leaf
+     - fbd070b
+     - clock tree
+     - +4.1
+     - 0
+     - +12.3
+     -
+     -
+     - 13,396
+     - 46,811
+   * - R07 global route, repaired (at most 60 moves a phase)
+     - dfc85e0
+     - global route
+     - +3.9
+     - 0
+     - +10.0
+     - 0
+     -
+     - 13,403
+     - 46,852
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

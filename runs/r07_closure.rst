@@ -62,9 +62,9 @@ of one leaf together, orders the 945 leaves by a serpentine over their centres i
 twenty rows, and visits the flops of a leaf by nearest neighbour. Only 942 links then cross
 leaves, and the chains stay eight, of 1,173 or 1,174 flops.
 
-Links inside one leaf still need a buffer in about a tenth of cases, since the SDFH scan input
-wants more hold time at FF than a flop's clock-to-output with 10 ps of uncertainty and the
-15 ps repair margin leave.
+The 8,437 links inside one leaf still took 994 buffers, since at FF the SDFH scan input wants
+more hold time than a flop's clock-to-output covers once the 10 ps of uncertainty and the 15 ps
+repair margin are added.
 
 .. list-table::
    :header-rows: 1
@@ -197,5 +197,5 @@ global-route setup repair cycled, first with the 30 ps margin and then with 10 p
 moves (fixed in 79ee2cc and dfc85e0). The fourth started at dfc85e0 and took the route-stage
 fixes by a pull before its route began (route.tcl only, which no earlier stage reads). It
 matched the cache build through global routing and was stopped in the first iteration of
-detailed routing at 15:26, about two hours in, so that the cache build could reach sign-off
+detailed routing at 15:25, two hours in, so that the cache build could reach sign-off
 within the session. A complete run in one go from an empty build folder is still open.
