@@ -171,7 +171,7 @@ proc slew_drivers {} {
             foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
                 set name [get_full_name [$driver instance]]
                 if {[string match clkbuf* $name] || [string match *clock_buffer* $name]} continue
-                lappend drivers [list $name [get_full_name $driver] $pin_name]
+                lappend drivers [list $name $driver $pin_name]
             }
         }
     }
@@ -181,9 +181,9 @@ set_max_transition 300 [current_design]
 set faster [dict create]
 foreach item [slew_drivers] {
     lassign $item name driver
-    set master [get_property [get_cells $name] ref_name]
+    set master [get_property [$driver instance] ref_name]
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
-    if {[get_property [get_pins $driver] slack_min] < $hold_guard} continue
+    if {[get_property $driver slack_min] < $hold_guard} continue
     dict set faster $name ${stem}SL
 }
 dict for {name master} $faster { replace_cell $name $master }
@@ -195,7 +195,7 @@ puts "Slew swap: [dict size $faster] drivers to SLVT"
 set grown [dict create]
 foreach item [slew_drivers] {
     lassign $item name driver pin_name
-    set master [get_property [get_cells $name] ref_name]
+    set master [get_property [$driver instance] ref_name]
     set larger [next_drive $master]
     if {$larger eq ""} {
         puts "WARNING: slew at $pin_name: driver $name ($master) has no larger size"

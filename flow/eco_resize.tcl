@@ -25,8 +25,16 @@ proc next_drive {master} {
 proc resize_and_route {changes drc_report} {
     set block [ord::get_db_block]
     global_route -start_incremental
-    set moved [dict create]
+    # The timer's names escape brackets, the database's do not.
+    set insts [dict create]
     dict for {name master} $changes {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+        if {$inst eq "NULL"} { error "no instance $name to resize" }
+        dict set insts [$inst getName] $master
+    }
+    set moved [dict create]
+    dict for {name master} $insts {
         set inst [$block findInst $name]
         $inst swapMaster [[ord::get_db] findMaster $master]
         dict set moved $name 1
@@ -41,7 +49,7 @@ proc resize_and_route {changes drc_report} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     set nets [dict create]
-    dict for {name master} $changes {
+    dict for {name master} $insts {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
@@ -53,5 +61,5 @@ proc resize_and_route {changes drc_report} {
     }
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
-    puts "Resized [dict size $changes] cells, [dict size $nets] nets routed again, [router_markers $drc_report] router markers"
+    puts "Resized [dict size $insts] cells, [dict size $nets] nets routed again, [router_markers $drc_report] router markers"
 }

@@ -33,6 +33,7 @@ set grown [next_drive $master]
 puts [format "Trial driver %s (%s), output slew %.1f ps, grows to %s" $worst $master $worst_slew $grown]
 
 set block [ord::get_db_block]
+set worst [string map {\\ ""} $worst]
 set before [lsort [lmap iterm [[$block findInst $worst] getITerms] { expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]} }]]
 resize_and_route [dict create $worst $grown] $::env(OUT_DIR)/resize_drc.rpt
 if {[[[$block findInst $worst] getMaster] getName] ne $grown} { error "the driver did not change master" }
