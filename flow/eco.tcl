@@ -191,7 +191,10 @@ puts "Slew swap: [dict size $faster] drivers to SLVT"
 
 # Slew by a larger driver
 # A buffer or inverter that is already SLVT can only grow, which changes its footprint, so it is
-# legalized and its nets are routed again (R06 ended with one such pin at 320.8 ps at FF).
+# legalized and its nets are routed again (R06 ended with one such pin at 320.8 ps at FF). That
+# route walks the whole die and stopped once on a pin without access (DRT-1231, R07), so only
+# pins over the library's limit itself take this step.
+set_max_transition 320 [current_design]
 set grown [dict create]
 foreach item [slew_drivers] {
     lassign $item name driver pin_name
@@ -203,7 +206,6 @@ foreach item [slew_drivers] {
     }
     dict set grown $name $larger
 }
-set_max_transition 320 [current_design]
 puts "Slew resize: [dict size $grown] drivers one size up"
 if {[dict size $grown]} {
     resize_and_route $grown $::env(FLOW_DIR)/reports/eco_resize_drc.rpt
