@@ -207,7 +207,10 @@ foreach item [slew_drivers] {
     dict set grown $name $larger
 }
 puts "Slew resize: [dict size $grown] drivers one size up"
-if {[dict size $grown]} {
+# ECO_RESIZE=0 leaves the step out, and those pins go to sign-off as they are.
+if {[info exists ::env(ECO_RESIZE)] && !$::env(ECO_RESIZE)} {
+    puts "WARNING: slew resize left out (ECO_RESIZE=0): [dict keys $grown]"
+} elseif {[dict size $grown]} {
     resize_and_route $grown $::env(FLOW_DIR)/reports/eco_resize_drc.rpt
     if {![design_is_routed -verbose]} {
         write_db $::env(FLOW_DIR)/5_eco_failed.odb
