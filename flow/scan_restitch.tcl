@@ -8,6 +8,43 @@ source $::env(FLOW_SCRIPTS)/scan_chain.tcl
 set block [ord::get_db_block]
 set flops [scan_flops]
 
+# Functional sources
+# Every input pin other than a scan input, traced back through buffers to the cell or port
+# that drives it. The restitch must leave all of them as they were: R07's first restitch moved
+# a repair buffer that also fed logic, and gate-level simulation of the final netlist failed.
+proc functional_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return none }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return "[$inst getName]/[[$driver getMTerm] getName]" }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "buffer chain longer than 64 at [$net getName]"
+}
+proc functional_sources {} {
+    set sources [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set mterm [$iterm getMTerm]
+            if {[$mterm getName] eq "SI" || [$mterm getSigType] in {POWER GROUND CLOCK}} continue
+            dict set sources "[$inst getName]/[$mterm getName]" [functional_source [$iterm getNet]]
+        }
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+        dict set sources "port [$bterm getName]" [functional_source [$bterm getNet]]
+    }
+    return $sources
+}
+set functional_before [functional_sources]
+
 # Chain ends as the placement stitch left them
 # The head is the net into the first flop's scan input, behind any port buffer; the tail is the
 # load pin that takes the last flop's output towards scan_out.
@@ -31,10 +68,13 @@ proc scan_tail_pin {port} {
     set load ""
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver ""
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
         }
         if {$driver eq ""} break
+        # A net that also feeds logic keeps its driver, so the chain end moves at the pin after it.
+        if {$load ne "" && $loads > 1} { return $load }
         set inst [$driver getInst]
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             if {$load eq ""} break
@@ -147,3 +187,12 @@ for {set i 1} {$i < $count} {incr i} {
     if {[[[lindex $ordered $i] findITerm CLK] getNet] ne $before} { incr crossings }
 }
 puts "Scan chains restitched over [dict size $leaves] clock leaves, $crossings links between leaves"
+
+# Functional connections unchanged
+set functional_after [functional_sources]
+set moved {}
+dict for {pin source} $functional_before {
+    if {![dict exists $functional_after $pin] || [dict get $functional_after $pin] ne $source} { lappend moved $pin }
+}
+if {[llength $moved]} { error "scan restitch changed the functional source of [llength $moved] pins: [lrange $moved 0 4]" }
+puts "Functional sources unchanged on [dict size $functional_before] pins"
