@@ -188,6 +188,16 @@ estimate. Each run has a short record beside this page.
      -
      - 13,403
      - 46,852
+   * - R07 detailed route, ECO stage (resize left out), fill, whole sign-off; final netlist fails gate-level simulation
+     - 5bbf7d9
+     - GDS, sign-off run
+     - +1.8
+     - 0
+     - +6.5 (shift at FF), +9.8 (func at FF)
+     - 0
+     - 0
+     - 13,339
+     - 46,852
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -102,6 +102,10 @@ often starts the next some microns away, and the global route is 4% longer. With
 activity the longer scan wires on the flops' outputs also raise switching power at FF by 4 mW;
 the workload power of the final database is given below. Congestion stays well below overflow.
 
+Global-route congestion over the L1 flop array (``make images``, red is the most used):
+
+.. image:: r07_congestion_flop_array.png
+
 Setup repair at global route
 ----------------------------
 
@@ -186,6 +190,119 @@ not yet driven), so it was not taken. Reaching 20 minutes needs a change to synt
 timing-driven placement, for example leaving the synthesis buffers to the placement repair, and
 that changes the design that ``make signoff`` builds too. CI was not timed in a clean clone
 this session.
+
+Detailed route
+--------------
+
+The cache build routed at six threads and converged by itself:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22709.
+   [INFO DRT-0199]   Number of violations = 3974.
+   [INFO DRT-0199]   Number of violations = 3020.
+   [INFO DRT-0199]   Number of violations = 71.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:10:11, elapsed time = 02:19:09, memory = 17183.57 (MB), peak = 19414.45 (MB)
+   Router markers after detailed routing: 0
+
+ECO stage
+---------
+
+Extraction of the routed database cost 32.0 ps of setup against the global-route estimate,
+and the threshold swaps took back all but 0.8 ps of it:
+
+.. code-block:: text
+
+   Router markers from the first route: 0
+   STAGE eco_initial setup_wns_slow -28.1 setup_tns_slow -1017.5 hold_wns_fast 3.5 hold_tns_fast 0.0 cell_area_um2 7721.2
+   Threshold swap pass 0: 177 endpoints within 5 ps, 69 cells to SLVT, setup WNS -12.1 ps
+   Threshold swap pass 1: 29 endpoints within 5 ps, 14 cells to SLVT, setup WNS -0.8 ps
+   Threshold swap pass 2: 10 endpoints within 5 ps, 15 cells to SLVT, setup WNS -0.8 ps
+   Threshold swap pass 3: 7 endpoints within 5 ps, 0 cells to SLVT, setup WNS -0.8 ps
+   Hold swap pass 0: 3 endpoints within 10 ps, 1 cells slower, hold WNS 15.9 ps at SS, 7.5 ps at FF
+   Slew swap: 0 drivers to SLVT
+   Slew resize: 3 drivers one size up
+
+The last seven endpoints have no cell left that the swap may take: the rest of their paths
+are SLVT already, clock gates, flops or clock buffers, or cells with less than 20 ps of hold
+slack.
+
+Three drivers still had a pin over the 300 ps threshold of the stage, and all three were SLVT
+already, so the new step grew them. R05e had found that ``repair_timing`` on a routed database
+stops in its rebuffering (``RSZ-0074 ... found route to 1 pins, expected 6``), the resizer's
+Steiner tree from the global routes of a net that it had not routed itself. The new step asks
+the resizer for nothing. It opens an incremental global route, swaps each master for the next
+drive strength, legalizes with every other cell locked, destroys the wires of the nets on the
+grown cells, closes the incremental global route, which routes those nets again, and runs the
+detailed router:
+
+.. code-block:: text
+
+   [INFO DPL-0005] ... Total cells: 3, Diamond Move Success: 3 (100.00%), max displacement 1.2 u
+   Completing 90% with 136 violations.
+   [ERROR DRT-1231] Pin u_l1.g_way\[0\].g_set\[16\].tag_q\[28\]$_DFF_P_/SE does not have access point
+
+The incremental global route opened and closed without an error, and the three cells were
+legalized within 1.2 um. The detailed route then walked the whole die at six threads and
+stopped after 19 minutes on a pin without an access point on a net that the step had not
+touched, the trap that the ECO notes of the sign-off command describe for routed blocks (its
+cure is to destroy that net's wires too and route again). The stage was run again with only pins over the 320 ps limit taking
+the step: two drivers still qualified (``Slew resize: 2 drivers one size up``), so the step is
+needed, but a second whole-die route with the risk of the same stop did not fit in the session.
+The closing database of R07 was therefore built with the step left out (``ECO_RESIZE=0``), and
+those two pins go to sign-off as they are. The step stays in the flow, with the cure for
+DRT-1231 still to be added.
+
+Sign-off of the closing database
+--------------------------------
+
+The finish stage gave +1.9 ps of setup at SS and +6.5 ps of hold at FF on its own extraction.
+The whole sign-off run (``signoff run signoff/kalonji_btb.toml --record``, on the cache build)
+passes slack in both modes at SS, TT and FF, and fails two groups:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 299 s
+   FAIL  electrical   7 of 13 items passed, 290 s
+         fail slew/func/FF: 34 pins over; worst _66102_/B 0.3583 ns (at most 0.32), ...
+   FAIL  gatesim      17 of 24 items passed, 393 s
+         fail final/test=bank_conflict: ... cycle 1372: pred_meta dut 0x124 model 0x134
+
+Worst paths from the sign-off reports:
+
+.. code-block:: text
+
+   func,  SS, setup: rst_n (input port) -> u_l1.g_way[1].g_set[14].u_gate.u_icg_copy11   +1.8 ps
+   func,  FF, hold:  u_l1.g_way[0].g_set[7].tag_q[5] -> u_l1.g_way[0].g_set[4].tag_q[20] (scan link)   +9.8 ps
+   shift, SS, setup: rst_n (input port) -> u_l1.g_way[1].g_set[14].u_gate.u_icg_copy11   +5,401.8 ps
+   shift, FF, hold:  scan_in[2] (input port) -> u_l1.g_way[0].g_set[15].tag_q[36]   +6.5 ps
+
+The gate-level failures are a fault of the new restitch. To find the end of each chain it
+walked back from ``scan_out`` through buffers to the last flop, and on three chains one of
+those buffers was a placement repair buffer that also drove logic. Moving that buffer to the
+new last flop gave its other loads the wrong flop. A check written after the run compares, for
+each of 108,681 input pins other than scan inputs, the cell that drives it through buffers
+before and after the restitch: three pins changed with the old walk (``_43984_/C``,
+``_47821_/A``, ``_65834_/B2``) and none with the fixed walk, which stops at the last net that
+also feeds logic. That comparison now runs inside the tree stage and stops it on any change.
+The database was not rebuilt in the session, so R07's closing database is not a hand-off
+candidate.
+
+The slew misses are two nets driven by the placement repair buffers ``place6554`` and
+``place7000`` (19 pins over 320 ps at SS and TT, 34 at FF, worst 358.3 ps at FF). Repair after
+the tree and at global route aimed at 256 ps (a 20% margin) on estimated wires, so either these
+pins gained about 100 ps from the estimate to extraction or the repair left them. Which of the
+two was not examined in the session; the margins alone did not close the class. Their
+drivers are SLVT already, and the ECO stage's resize is the step meant for them.
+
+The project's checks on this database: floorplan, four-state reset (RTL, synthesized and final
+netlists), scan shift through all eight chains (1,173 or 1,174 flops), SLVT share (17.9%, 8,364
+of 46,852 cells) and the views check pass, and each fails on its bad input. The DFM report passes
+the corridor and padding and fails the trunk rule with 58 of 99 trunk nets, as in R06.
 
 The clean run
 -------------

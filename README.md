@@ -6,35 +6,41 @@ second level in eight 256x64 SRAMs corrects it four cycles later, a 16-entry hit
 late second-level hits, and an update unit trains both levels from completion. It is built as
 a flat hard macro on ASAP7 for 800 MHz at SS (0.63 V, 100 C).
 
-![Routed design (R06): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r06_routed.png)
+![Routed design (R07): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r07_routed.png)
 
-**Status: not signed off.** The latest complete run is R06 (scripts of dc2c6b4): its whole sign-off run passes every check but one pin's slew at FF, 0.8 ps over the limit, and the project's DFM report still finds trunk nets with jogs below M6 near their pins. Both stand in `signoff/pending`. Run R07, with the scan chains stitched again by clock leaf and slew margins in repair, is being routed; its record so far is `runs/r07_closure.rst`. Figures below come from the
-run named beside them; each run's record in `runs/` names its commit.
+**Status: not signed off, and no release.** Run R07 (RTL frozen at 70587a4, flow scripts of
+5bbf7d9, record in `runs/r07_closure.rst`) went through every stage to GDS and the whole sign-off
+run. Its timing passes in both modes at SS, TT and FF, but its final netlist fails gate-level
+simulation: the new scan restitch moved a repair buffer that also fed logic. The restitch is
+fixed and now guarded in the tree stage (4e1b720), but the database was not rebuilt in the
+session, so no hand-off candidate exists and release 1.0 has not been made. Figures below come
+from the run named beside them; each run's record in `runs/` names its commit.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock, SS | 1.25 ns, 40 ps setup uncertainty, 5% derate | WNS +8.1 ps in func, extracted, after the ECO stage (-3.3 ps before it); +5.4 ns in shift | R06 |
-| Hold | met at every corner, 10 ps uncertainty | +9.1 ps in func at FF, +9.1 ps in shift at FF, +10.7 ps in shift at SS | R06 |
+| Clock, SS | 1.25 ns, 40 ps setup uncertainty, 5% derate | WNS +1.8 ps in func, +5.40 ns in shift, extracted by sign-off (R06: +8.1 ps) | R07 |
+| Hold | met at every corner, 10 ps uncertainty | +9.8 ps in func at FF, +6.5 ps in shift at FF; slack passes at SS, TT and FF in both modes | R07 |
+| Function of the final netlist | the bench passes on every netlist | fails 7 of 24 gate-level runs on the final netlist (scan restitch fault, fixed in the flow, not rebuilt); passes on RTL and the synthesized netlist | R07 |
 | Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 | bench `+test=workload` |
 | L2 hit to fetch redirect | at most 5 cycles | 4, also for the review cases R14 and R15 | bench `+test=l2_override`, `+test=review_loop` |
-| Cells | about 50,000 estimated | 43,342 synthesized at 40 L1 entries; 51,910 placed with scan, tree and repair (R06); R07 has 5,094 fewer hold buffers after the tree | R06, R07 |
-| Outline | 1.25:1, 50% starting utilization | die 175.878 x 140.670 um (1.2503:1), 49.8% start, 57.2% final | R06 |
-| Keep-out, pin edges, macro rows, corridor blockage | as planned | floorplan check passes on the final database | R06 |
-| Padding on flops and cells with five or more signal pins | one site each side | intact on 20,196 cells after routing | R06 |
-| SLVT share | at most 35% | 16.0% (8,294 of 51,910 cells) on the final database | R06 |
+| Cells | about 50,000 estimated | 43,342 synthesized at 40 L1 entries; 46,852 placed with scan, tree and repair (R06: 51,910) | R07 |
+| Hold buffers after the tree | as few as the paths need | 2,315 with the chains stitched by clock leaf, 7,409 with the placement order on the same tree | R07 |
+| Outline | 1.25:1, 50% starting utilization | die 175.878 x 140.670 um (1.2503:1), locked; 49.8% start, 55.7% final | R07 |
+| Keep-out, pin edges, macro rows, corridor blockage | as planned | floorplan check passes on the final database | R07 |
+| Padding on flops and cells with five or more signal pins | one site each side | intact on 20,197 cells after routing | R07 |
+| SLVT share | at most 35% | 17.9% (8,364 of 46,852 cells) on the final database | R07 |
 | Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | skew 51.0 ps, insertion 265.7 ps at SS (43.8 and 200.6 ps at TT, 40.0 and 165.2 ps at FF), extracted | R06 |
-| Clock pin slew at TT | 60 ps | 43.3 ps | R06 |
-| Signal slew | Liberty limit, 320 ps | 320.8 ps on one pin at FF (open) | R06 |
-| Clock trunks on M6 and M7 | as planned | 58 of 99 trunk nets with jogs below M6 more than 0.5 um from a pin (open); tree builder's H-tree, not the planned spines | R06 |
-| Corridor free, padding intact after routing | as planned | DFM report passes both | R06 |
-| Routing, DRC, LVS | clean | 0 router markers; DRC passes on 54 of 270 sampled windows with no class of error beyond a stock block's; LVS (metal traced to pins, no deck for the kit) passes | R06 |
+| Signal slew | Liberty limit, 320 ps | 34 pins over at FF, worst 358.3 ps, on two nets (open) | R07 |
+| Clock trunks on M6 and M7 | as planned | 58 of 99 trunk nets with jogs below M6 more than 0.5 um from a pin (open); tree builder's H-tree, with the reason in the plan | R07 |
+| Corridor free, padding intact after routing | as planned | DFM report passes both | R07 |
+| Routing, DRC, LVS | clean | 0 router markers after the first route; LVS passes | R07 |
 | Static IR drop | 3% per rail | 1.50% (SRAM power an estimate) | R06 |
 | Power on the workload at TT | recorded | 42.4 mW (SRAMs at 2.0 mW each, an estimate) | R06 |
-| Scan shift through every chain | eight chains | passes on the final netlist, 1,173 or 1,174 flops a chain | R06 |
-| Four-state reset | no unknown control output | passes on the RTL, the synthesized and the final netlists | R06 |
-| Function sign-off | lock, design, bench, mutants, coverage | passes; mutants 30 of 30 and 20 of 20, coverage 100% of 354 lines and 152 branches | 70587a4 |
+| Scan shift through every chain | eight chains | passes on the final netlist, 1,173 or 1,174 flops a chain | R07 |
+| Four-state reset | no unknown control output | passes on the RTL, the synthesized and the final netlists | R07 |
+| Function sign-off | lock, design, bench, mutants, coverage | passes (this session, RTL of 70587a4) | R07 |
 
 ## Building and testing
 
@@ -84,21 +90,28 @@ folder. Placement gives the same database at any thread count.
 ## Closed
 
 - The outline is the locked freeze outline, fixed in the flow settings and held by the floorplan check.
-- Hold buffers after the tree: the scan chains are stitched again by clock leaf after the tree, which took hold repair from 7,409 to 2,315 buffers on the same tree (R07).
-- Global-route setup repair no longer cycles for hours: it is capped at 60 moves a phase (R07).
+- Hold buffers after the tree: the scan chains are stitched again by clock leaf, 2,315 buffers
+  instead of 7,409 on the same tree (R07), with eight balanced chains and the scan shift check passing.
+- Global-route setup repair no longer cycles for hours (capped at 60 moves a phase, R07).
+- Worst setup and hold paths of each mode are kept in the run record (R07).
+- Hand-off views: `make views` builds them and `make update-views` writes the committed copies in
+  `views/`, which sign-off holds equal to a new build. The copies in `views/` come from R07's
+  database and are not a hand-off (see the status above).
 
 ## Open
 
-- Every item in `signoff/pending`: one pin's slew at FF (R06) and the trunk jogs below M6 (R06).
-  R07 repairs with 20% slew and capacitance margins and can grow an SLVT driver in the ECO stage
-  with an incremental route; its routed result is not in yet.
-- The trunk jogs: routing the trunk before the signal nets was tried in R07 and withdrawn (the
-  trunk alone still ran a quarter of its length on M4 and M5); moving the cluster buffers clear
-  of the M5 and M6 straps is the next attempt.
-- CI took 21.8 minutes after R06, against an aim of 20. R07's breakdown puts synthesis (ABC),
-  timing-driven placement and early sign-off on the critical path; the checks now run beside
-  early sign-off, and reaching 20 minutes needs a change to synthesis or placement.
-- `make signoff` from an empty build folder in one go: started from a fresh clone four times in
-  R07; three starts were stopped for flow faults found in the cache build, and the fourth was
-  stopped in detailed routing so that the cache build could finish within the session.
-- Release 1.0 and its hand-off views from the closing database.
+- Every item in `signoff/pending`: the gate-level failures of R07's final netlist (fixed in the
+  flow, database not rebuilt), the slew misses on two nets (worst 358.3 ps at FF), and the trunk jogs.
+- Slew: the ECO stage's resize of SLVT drivers with an incremental route works up to the detailed
+  route, which stopped on DRT-1231 on an untouched pin in R07; the cure (destroy that net's wires
+  and route again) is not yet in the step. R07's closing database left the step out (`ECO_RESIZE=0`).
+- Trunk jogs: routing the trunk first was tried and withdrawn (the trunk alone still ran a quarter
+  of its length on M4 and M5); moving the cluster buffers clear of the M5 and M6 straps is the next
+  attempt.
+- CI took 21.8 minutes after R06, against an aim of 20. The critical path is synthesis (ABC),
+  timing-driven placement and early sign-off; the checks now run beside early sign-off, and 20
+  minutes needs a change to synthesis or placement. CI was not timed in a clean clone this session.
+- `make signoff` from an empty build folder in one go: started four times from fresh clones; three
+  were stopped for faults that the cache build found first, and the fourth in detailed routing so
+  that the cache build could reach sign-off within the session.
+- Release 1.0, the `--release` run and the integration figures from a release database.
