@@ -7,9 +7,12 @@ Kalonji-BTB is delivered to the core's front end as the flat hard macro ``kalonj
 it from north to south for the core's buses, and its northeast corner is left free for the
 core.
 
-Figures on this page name the run that made them. The latest is R06, which is not signed off.
-One pin's slew at FF is 0.8 ps over the limit (R06), and 58 of 99 clock trunk nets jog below M6
-more than 0.5 um from a pin (R06). Views built from its database serve trial integration only.
+Figures on this page name the run that made them. No release database exists yet. The latest
+run, R07, failed gate-level simulation of its final netlist through a fault of the scan
+restitch that has since been fixed in the flow, and it misses the slew limit on two nets, so
+its views in ``views/`` serve trial integration only. Figures marked R06 come from the last
+run with a correct netlist, which was not signed off either (one pin's slew at FF, and 58 of 99
+clock trunk nets with jogs below M6).
 
 Views
 -----

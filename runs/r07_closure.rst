@@ -262,7 +262,8 @@ Sign-off of the closing database
 
 The finish stage gave +1.9 ps of setup at SS and +6.5 ps of hold at FF on its own extraction.
 The whole sign-off run (``signoff run signoff/kalonji_btb.toml --record``, on the cache build)
-passes slack in both modes at SS, TT and FF, and fails two groups:
+passes slack in both modes at SS, TT and FF, clocks, routing, DRC, LVS and IR drop, and fails
+three groups:
 
 .. code-block:: text
 
@@ -271,6 +272,13 @@ passes slack in both modes at SS, TT and FF, and fails two groups:
          fail slew/func/FF: 34 pins over; worst _66102_/B 0.3583 ns (at most 0.32), ...
    FAIL  gatesim      17 of 24 items passed, 393 s
          fail final/test=bank_conflict: ... cycle 1372: pred_meta dut 0x124 model 0x134
+   PASS  lvs          7 of 7 items passed, 515 s
+   PASS  routing      6 of 6 items passed, 929 s
+   PASS  clocks       10 of 10 items passed, 973 s
+   FAIL  equiv        4 of 6 items passed, 974 s
+         fail registers: 4047 of 9387 registers' next states differ from the synthesised netlist: ...
+   PASS  drc          3 of 3 items passed, 999 s
+   PASS  ir           2 of 2 items passed, 1011 s
 
 Worst paths from the sign-off reports:
 
@@ -281,7 +289,7 @@ Worst paths from the sign-off reports:
    shift, SS, setup: rst_n (input port) -> u_l1.g_way[1].g_set[14].u_gate.u_icg_copy11   +5,401.8 ps
    shift, FF, hold:  scan_in[2] (input port) -> u_l1.g_way[0].g_set[15].tag_q[36]   +6.5 ps
 
-The gate-level failures are a fault of the new restitch. To find the end of each chain it
+The gate-level and equivalence failures are one fault of the new restitch. To find the end of each chain it
 walked back from ``scan_out`` through buffers to the last flop, and on three chains one of
 those buffers was a placement repair buffer that also drove logic. Moving that buffer to the
 new last flop gave its other loads the wrong flop. A check written after the run compares, for
