@@ -30,3 +30,28 @@ reason = "scan chains are stitched by placement after synthesis; the RTL ties sc
 
 [power]
 workload = "test=workload"
+
+# Committed hand-off views, equal to those that make views has just built
+[[rebuilt]]
+committed = "views/kalonji_btb.lef"
+built = "build/views/kalonji_btb.lef"
+
+[[rebuilt]]
+committed = "views/kalonji_btb_SS.lib"
+built = "build/views/kalonji_btb_SS.lib"
+
+[[rebuilt]]
+committed = "views/kalonji_btb_TT.lib"
+built = "build/views/kalonji_btb_TT.lib"
+
+[[rebuilt]]
+committed = "views/kalonji_btb_FF.lib"
+built = "build/views/kalonji_btb_FF.lib"
+
+[[rebuilt]]
+committed = "views/kalonji_btb.func.sdc"
+built = "build/views/kalonji_btb.func.sdc"
+
+[[rebuilt]]
+committed = "views/kalonji_btb.shift.sdc"
+built = "build/views/kalonji_btb.shift.sdc"
