@@ -262,8 +262,9 @@ Sign-off of the closing database
 
 The finish stage gave +1.9 ps of setup at SS and +6.5 ps of hold at FF on its own extraction.
 The whole sign-off run (``signoff run signoff/kalonji_btb.toml --record``, on the cache build)
-passes slack in both modes at SS, TT and FF, clocks, routing, DRC, LVS and IR drop, and fails
-three groups:
+passes slack in both modes at SS, TT and FF, clocks, routing, DRC, LVS, IR drop (1.70% on
+VSS) and power (42.4 mW on the workload at TT), and fails four groups (``SIGNOFF FAIL kalonji_btb
+(not signed off): 25 passed; failed: gatesim, equiv, rtl, electrical``):
 
 .. code-block:: text
 
@@ -289,7 +290,8 @@ Worst paths from the sign-off reports:
    shift, SS, setup: rst_n (input port) -> u_l1.g_way[1].g_set[14].u_gate.u_icg_copy11   +5,401.8 ps
    shift, FF, hold:  scan_in[2] (input port) -> u_l1.g_way[0].g_set[15].tag_q[36]   +6.5 ps
 
-The gate-level and equivalence failures are one fault of the new restitch. To find the end of each chain it
+The gate-level failures and both equivalence misses (against the synthesized netlist and
+against the RTL, 4,047 registers each) are one fault of the new restitch. To find the end of each chain it
 walked back from ``scan_out`` through buffers to the last flop, and on three chains one of
 those buffers was a placement repair buffer that also drove logic. Moving that buffer to the
 new last flop gave its other loads the wrong flop. A check written after the run compares, for

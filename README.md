@@ -35,9 +35,9 @@ from the run named beside them; each run's record in `runs/` names its commit.
 | Signal slew | Liberty limit, 320 ps | 34 pins over at FF, worst 358.3 ps, on two nets (open) | R07 |
 | Clock trunks on M6 and M7 | as planned | 58 of 99 trunk nets with jogs below M6 more than 0.5 um from a pin (open); tree builder's H-tree, with the reason in the plan | R07 |
 | Corridor free, padding intact after routing | as planned | DFM report passes both | R07 |
-| Routing, DRC, LVS | clean | 0 router markers after the first route; LVS passes | R07 |
-| Static IR drop | 3% per rail | 1.50% (SRAM power an estimate) | R06 |
-| Power on the workload at TT | recorded | 42.4 mW (SRAMs at 2.0 mW each, an estimate) | R06 |
+| Routing, DRC, LVS | clean | 0 router markers; routing, DRC (sampled windows, no class of error beyond a stock block's) and LVS pass | R07 |
+| Static IR drop | 3% per rail | 1.70% on VSS, 0.87% on VDD (SRAM power an estimate) | R07 |
+| Power on the workload at TT | recorded | 42.4 mW (SRAMs at 2.0 mW each, an estimate) | R07 |
 | Scan shift through every chain | eight chains | passes on the final netlist, 1,173 or 1,174 flops a chain | R07 |
 | Four-state reset | no unknown control output | passes on the RTL, the synthesized and the final netlists | R07 |
 | Function sign-off | lock, design, bench, mutants, coverage | passes (this session, RTL of 70587a4) | R07 |
@@ -100,8 +100,8 @@ folder. Placement gives the same database at any thread count.
 
 ## Open
 
-- Every item in `signoff/pending`: the gate-level failures of R07's final netlist (fixed in the
-  flow, database not rebuilt), the slew misses on two nets (worst 358.3 ps at FF), and the trunk jogs.
+- Every item in `signoff/pending`: the gate-level and equivalence failures of R07's final netlist
+  (fixed in the flow, database not rebuilt), the slew misses on two nets (worst 358.3 ps at FF), and the trunk jogs.
 - Slew: the ECO stage's resize of SLVT drivers with an incremental route works up to the detailed
   route, which stopped on DRT-1231 on an untouched pin in R07; the cure (destroy that net's wires
   and route again) is not yet in the step. R07's closing database left the step out (`ECO_RESIZE=0`).
