@@ -311,7 +311,11 @@ drivers are SLVT already, and the ECO stage's resize is the step meant for them.
 
 The project's checks on this database: floorplan, four-state reset (RTL, synthesized and final
 netlists), scan shift through all eight chains (1,173 or 1,174 flops), SLVT share (17.9%, 8,364
-of 46,852 cells) and the views check pass, and each fails on its bad input. The DFM report passes
+of 46,852 cells), the views check and the clock check (skew 51.4 ps and insertion 267.5 ps at
+SS, 43.8 and 201.8 ps at TT, 39.5 and 166.1 ps at FF, on sign-off's extraction) pass, and each
+fails on its bad input. These ran by hand on the cache build beside the sign-off run, not
+through ``make signoff``, and the clock check's bad input was not run again here, since its
+make target would have rebuilt the database from the tree stage after the restitch fix. The DFM report passes
 the corridor and padding and fails the trunk rule with 58 of 99 trunk nets, as in R06.
 
 The clean run

@@ -31,7 +31,7 @@ from the run named beside them; each run's record in `runs/` names its commit.
 | Keep-out, pin edges, macro rows, corridor blockage | as planned | floorplan check passes on the final database | R07 |
 | Padding on flops and cells with five or more signal pins | one site each side | intact on 20,197 cells after routing | R07 |
 | SLVT share | at most 35% | 17.9% (8,364 of 46,852 cells) on the final database | R07 |
-| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | skew 51.0 ps, insertion 265.7 ps at SS (43.8 and 200.6 ps at TT, 40.0 and 165.2 ps at FF), extracted | R06 |
+| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | skew 51.4 ps, insertion 267.5 ps at SS (43.8 and 201.8 ps at TT, 39.5 and 166.1 ps at FF), on sign-off's extraction | R07 |
 | Signal slew | Liberty limit, 320 ps | 34 pins over at FF, worst 358.3 ps, on two nets (open) | R07 |
 | Clock trunks on M6 and M7 | as planned | 58 of 99 trunk nets with jogs below M6 more than 0.5 um from a pin (open); tree builder's H-tree, with the reason in the plan | R07 |
 | Corridor free, padding intact after routing | as planned | DFM report passes both | R07 |
@@ -115,3 +115,5 @@ folder. Placement gives the same database at any thread count.
   were stopped for faults that the cache build found first, and the fourth in detailed routing so
   that the cache build could reach sign-off within the session.
 - Release 1.0, the `--release` run and the integration figures from a release database.
+- The restitch fix changes the tree stage's inputs, so the next `make final` rebuilds from the tree
+  stage; that build is the next release candidate.
