@@ -20,27 +20,27 @@ from the run named beside them; each run's record in `runs/` names its commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock, SS | 1.25 ns, 40 ps setup uncertainty, 5% derate | WNS +1.8 ps in func, +5.40 ns in shift, extracted by sign-off (R06: +8.1 ps) | R07 |
-| Hold | met at every corner, 10 ps uncertainty | +9.8 ps in func at FF, +6.5 ps in shift at FF; slack passes at SS, TT and FF in both modes | R07 |
-| Function of the final netlist | the bench passes on every netlist | fails 7 of 24 gate-level runs on the final netlist (scan restitch fault, fixed in the flow, not rebuilt); passes on RTL and the synthesized netlist | R07 |
+| Clock, SS | 1.25 ns, 40 ps setup uncertainty, 5% derate | WNS +1.8 ps in func, +5.40 ns in shift, extracted by sign-off (R06: +8.1 ps) | R07, scripts of 5bbf7d9 |
+| Hold | met at every corner, 10 ps uncertainty | +9.8 ps in func at FF, +6.5 ps in shift at FF; slack passes at SS, TT and FF in both modes | R07, scripts of 5bbf7d9 |
+| Function of the final netlist | the bench passes on every netlist | fails 7 of 24 gate-level runs on the final netlist (scan restitch fault, fixed in the flow, not rebuilt); passes on RTL and the synthesized netlist | R07, scripts of 5bbf7d9 |
 | Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 | bench `+test=workload` |
 | L2 hit to fetch redirect | at most 5 cycles | 4, also for the review cases R14 and R15 | bench `+test=l2_override`, `+test=review_loop` |
-| Cells | about 50,000 estimated | 43,342 synthesized at 40 L1 entries; 46,852 placed with scan, tree and repair (R06: 51,910) | R07 |
-| Hold buffers after the tree | as few as the paths need | 2,315 with the chains stitched by clock leaf, 7,409 with the placement order on the same tree | R07 |
-| Outline | 1.25:1, 50% starting utilization | die 175.878 x 140.670 um (1.2503:1), locked; 49.8% start, 55.7% final | R07 |
-| Keep-out, pin edges, macro rows, corridor blockage | as planned | floorplan check passes on the final database | R07 |
-| Padding on flops and cells with five or more signal pins | one site each side | intact on 20,197 cells after routing | R07 |
-| SLVT share | at most 35% | 17.9% (8,364 of 46,852 cells) on the final database | R07 |
-| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | skew 51.4 ps, insertion 267.5 ps at SS (43.8 and 201.8 ps at TT, 39.5 and 166.1 ps at FF), on sign-off's extraction | R07 |
-| Signal slew | Liberty limit, 320 ps | 34 pins over at FF, worst 358.3 ps, on two nets (open) | R07 |
-| Clock trunks on M6 and M7 | as planned | 58 of 99 trunk nets with jogs below M6 more than 0.5 um from a pin (open); tree builder's H-tree, with the reason in the plan | R07 |
-| Corridor free, padding intact after routing | as planned | DFM report passes both | R07 |
-| Routing, DRC, LVS | clean | 0 router markers; routing, DRC (sampled windows, no class of error beyond a stock block's) and LVS pass | R07 |
-| Static IR drop | 3% per rail | 1.70% on VSS, 0.87% on VDD (SRAM power an estimate) | R07 |
-| Power on the workload at TT | recorded | 42.4 mW (SRAMs at 2.0 mW each, an estimate) | R07 |
-| Scan shift through every chain | eight chains | passes on the final netlist, 1,173 or 1,174 flops a chain | R07 |
-| Four-state reset | no unknown control output | passes on the RTL, the synthesized and the final netlists | R07 |
-| Function sign-off | lock, design, bench, mutants, coverage | passes (this session, RTL of 70587a4) | R07 |
+| Cells | about 50,000 estimated | 43,342 synthesized at 40 L1 entries; 46,852 placed with scan, tree and repair (R06: 51,910) | R07, scripts of 5bbf7d9 |
+| Hold buffers after the tree | as few as the paths need | 2,315 with the chains stitched by clock leaf, 7,409 with the placement order on the same tree | R07, scripts of 5bbf7d9 |
+| Outline | 1.25:1, 50% starting utilization | die 175.878 x 140.670 um (1.2503:1), locked; 49.8% start, 55.7% final | R07, scripts of 5bbf7d9 |
+| Keep-out, pin edges, macro rows, corridor blockage | as planned | floorplan check passes on the final database | R07, scripts of 5bbf7d9 |
+| Padding on flops and cells with five or more signal pins | one site each side | intact on 20,197 cells after routing | R07, scripts of 5bbf7d9 |
+| SLVT share | at most 35% | 17.9% (8,364 of 46,852 cells) on the final database | R07, scripts of 5bbf7d9 |
+| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | skew 51.4 ps, insertion 267.5 ps at SS (43.8 and 201.8 ps at TT, 39.5 and 166.1 ps at FF), on sign-off's extraction | R07, scripts of 5bbf7d9 |
+| Signal slew | Liberty limit, 320 ps | 34 pins over at FF, worst 358.3 ps, on two nets (open) | R07, scripts of 5bbf7d9 |
+| Clock trunks on M6 and M7 | as planned | 58 of 99 trunk nets with jogs below M6 more than 0.5 um from a pin (open); tree builder's H-tree, with the reason in the plan | R07, scripts of 5bbf7d9 |
+| Corridor free, padding intact after routing | as planned | DFM report passes both | R07, scripts of 5bbf7d9 |
+| Routing, DRC, LVS | clean | 0 router markers; routing, DRC (sampled windows, no class of error beyond a stock block's) and LVS pass | R07, scripts of 5bbf7d9 |
+| Static IR drop | 3% per rail | 1.70% on VSS, 0.87% on VDD (SRAM power an estimate) | R07, scripts of 5bbf7d9 |
+| Power on the workload at TT | recorded | 42.4 mW (SRAMs at 2.0 mW each, an estimate) | R07, scripts of 5bbf7d9 |
+| Scan shift through every chain | eight chains | passes on the final netlist, 1,173 or 1,174 flops a chain | R07, scripts of 5bbf7d9 |
+| Four-state reset | no unknown control output | passes on the RTL, the synthesized and the final netlists | R07, scripts of 5bbf7d9 |
+| Function sign-off | lock, design, bench, mutants, coverage | passes on the RTL of 70587a4 (this session) | commit fbd070b |
 
 ## Building and testing
 
