@@ -41,11 +41,22 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 60 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+
+# Slew repair for the extracted wires
+# Extraction gave high-fanout nets up to 1.4 times the slew estimated here (R07: 233.6 ps at
+# global route, 327.3 ps extracted on a 61-load net), and timing repair adds load after the first
+# electrical repair (R07 left 43 pins over 256 ps at the end of this stage). Electrical repair
+# therefore runs last, against a design limit of 224 ps, 70% of the library's 320 ps. A slew
+# margin of 35% in its place left R07's worst net at 290 ps in a trial on the same database.
+set_max_transition 224 [current_design]
+estimate_parasitics -global_routing
+repair_design -cap_margin $cap_margin
 global_route -start_incremental
 dfm_apply_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
+set_max_transition 320 [current_design]
 
 # Supply connections of the new cells
 global_connect
