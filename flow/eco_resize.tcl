@@ -56,6 +56,30 @@ proc resize_and_route {changes drc_report} {
             dict set nets [$net getName] $net
         }
     }
+
+    # A grown cell can cover the access point of a pin beside it, and the router then stops on
+    # that pin (DRT-1231 on an untouched flop's scan-enable pin in R07's trial). The nets of every
+    # cell within a row of a resized one are routed again too.
+    set halo [[[lindex [$block getRows] 0] getSite] getHeight]
+    set neighbours 0
+    dict for {name master} $insts {
+        set box [[$block findInst $name] getBBox]
+        set left [expr {[$box xMin] - $halo}]
+        set right [expr {[$box xMax] + $halo}]
+        set bottom [expr {[$box yMin] - $halo}]
+        set top [expr {[$box yMax] + $halo}]
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} continue
+            incr neighbours
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    puts "Cells within a row of the resized ones: $neighbours"
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
