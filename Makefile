@@ -130,7 +130,8 @@ include scripts/checks.mk
 
 # Sign-off
 # The command runs first and its parasitics then feed the own clock check; every own check runs
-# even when an earlier one fails, and the target fails if any did.
+# even when an earlier one fails, and the target fails if any did. The recipe's shell stops at
+# the first failing command, so each status is caught with ||.
 SIGNOFF_OUT := build/signoff/kalonji_btb
 OWN_CHECKS := check-floorplan check-floorplan-bad check-fourstate check-fourstate-synth check-fourstate-final \
 	check-fourstate-bad check-scan-shift check-scan-shift-bad check-vt-share check-vt-share-bad \
@@ -138,8 +139,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-fourstate check-fourstat
 
 .PHONY: signoff own-checks
 signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds views
-	signoff run signoff/kalonji_btb.toml --record --out $(SIGNOFF_OUT) | tee build/signoff.log; \
-	status=$${PIPESTATUS[0]}; \
+	status=0; \
+	signoff run signoff/kalonji_btb.toml --record --out $(SIGNOFF_OUT) | tee build/signoff.log || status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_ODB=$(FINAL_ODB) CTS_ODB=$(FINAL_ODB) \
 		SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS.spef \
 		SPEF_TYPICAL=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/TT.spef \
