@@ -7,12 +7,10 @@ Kalonji-BTB is delivered to the core's front end as the flat hard macro ``kalonj
 it from north to south for the core's buses, and its northeast corner is left free for the
 core.
 
-Figures on this page name the run that made them. No release database exists yet. The latest
-run, R07, failed gate-level simulation of its final netlist through a fault of the scan
-restitch that has since been fixed in the flow, and it misses the slew limit on two nets, so
-its views in ``views/`` serve trial integration only. Figures marked R06 come from the last
-run with a correct netlist, which was not signed off either (one pin's slew at FF, and 58 of 99
-clock trunk nets with jogs below M6).
+Figures on this page come from run R08, the database of release 1.0 (flow scripts of
+7174492), unless another run is named. Sign-off passes that database. Its DFM hand-off report
+fails one rule: 58 of the 99 clock trunk nets jog on M4 or M5 away from their pins, which
+matters only inside the block, since the core sees the trunk through the views alone.
 
 Views
 -----
@@ -168,14 +166,14 @@ script. The timing models count their arcs from the ``clk`` pin.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 265.7 (R06)
-     - 51.0 (R06)
+     - 268.2
+     - 53.2
    * - TT
-     - 200.6 (R06)
-     - 43.8 (R06)
+     - 202.0
+     - 44.8
    * - FF
-     - 165.2 (R06)
-     - 40.0 (R06)
+     - 166.1
+     - 40.2
    * - limit
      - 350
      - 80
@@ -241,17 +239,17 @@ the chip's supply to these pins, so the chip budget must hold both.
      - Block
    * - static drop, worst rail
      - 3% of the supply on each rail
-     - 1.50% (R06)
+     - 1.68% (VSS), 0.87% (VDD)
    * - power on the workload at TT
      - recorded
-     - 42.4 mW (R06)
+     - 42.4 mW
 
 Test
 ----
 
 In scan shift ``scan_en`` is high, every clock gate is open and the SRAM chip enables are held
 low, so shifting never writes the L2. The shift clock is 100 MHz (10 ns). There are eight
-chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,173 or 1,174 flip-flops each (R06).
+chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,173 or 1,174 flip-flops each.
 
 Every flip-flop is an SDFH, which has only an inverted output, so each flip-flop inverts the
 bit that it passes on. A chain therefore inverts when it holds an odd number of flip-flops and

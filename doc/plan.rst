@@ -139,9 +139,10 @@ builder's own H-tree, not the M6 trunk from the west pin with M7 spines at a qua
 quarters of the width that this plan first named. With the gate copies at the leaves the
 H-tree meets both clock targets with room to spare (skew 51.0 ps and insertion delay 265.7 ps
 at SS in run R06), and a hand-built trunk would have to be balanced against 945 gated leaves
-by hand. What the trunk rule needs is a clean approach from M6 down to each cluster buffer,
-and the spine shape does not give that either: in run R07 the trunk routed alone, with no
-signal net in the way, still ran a quarter of its length on M4 and M5 near its pins. Skew is
+by hand. The spine shape would not meet the trunk rule by itself either: in run R07 the trunk
+routed alone, with no signal net in the way, still ran a quarter of its length on M4 and M5,
+mostly as short M5 steps between M6 tracks, which the router takes whatever the trunk's shape.
+In the release database (R08) 58 of the 99 trunk nets still break the rule. Skew is
 held within 80 ps and insertion delay within 350 ps, both measured over flip-flop and SRAM
 clock pins.
 

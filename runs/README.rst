@@ -198,6 +198,36 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,339
      - 46,852
+   * - R08 release run, ``make signoff`` from a fresh clone: tree and restitch
+     - af5e6df
+     - clock tree
+     - +4.1
+     - 0
+     - +12.3
+     -
+     -
+     - 13,396
+     - 46,811
+   * - R08 global route, electrical repair last against 224 ps
+     - d210a8d
+     - global route
+     - +10.2
+     - 0
+     - +10.4
+     - 0
+     -
+     - 13,360
+     - 46,934
+   * - R08 detailed route, ECO stage, fill, whole sign-off and ``--release``: SIGNOFF PASS, DFM trunk rule open; release 1.0
+     - 7174492
+     - GDS, sign-off run
+     - +11.0
+     - 0
+     - +10.5 (shift at FF), +11.6 (func at FF)
+     - 0
+     - 0
+     - 13,360
+     - 46,934
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with
