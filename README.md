@@ -69,12 +69,18 @@ Other targets:
 | `make eco` | the ECO stage on the routed database: nets at router markers routed again, setup, hold and slew by threshold swaps on extracted wires, and SLVT drivers that still miss the slew limit grown one size with an incremental route |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and the SDC of each mode into `build/views/` |
 | `make update-views` | copies the abstract, the three Liberty models and the two SDCs into `views/`, which sign-off then holds equal to a new build |
+| `make check-clock-tree` | skew and insertion delay over the flop and SRAM clock pins of the database after the tree (at `make signoff`, of the final database on sign-off's extraction) |
+| `make check-dfm` | the DFM hand-off report of the routed database: corridor, clock trunks and padding |
 | `make images` | the routed layout and the global-route congestion, whole and over the L1 flop array, into `build/flow/reports/` |
 | `make signoff` | every stage from an empty build folder to GDS and the views, the whole sign-off run with `--record`, then every own check with its bad input |
 | `.ci/run` | everything that CI runs |
 
 Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache
-folder. Placement gives the same database at any thread count.
+folder. `NUM_CORES` sets the thread count (8 unless given). From an empty build folder at
+`NUM_CORES=12`, R08 took 2 h 58 min to the sign-off verdict, 72 minutes of it in detailed
+routing at a peak of 21 GB, and the sign-off run with the own checks took another 50 minutes.
+Placement and the tree gave the same database at 6, 8 and 12 threads. `make views` on an empty
+build folder runs every stage first.
 
 ## Repository
 
