@@ -169,7 +169,8 @@ where the router steps to another M6 track through M5 rather than M7 (``clknet_1
 M5 at (111.70, 63.43) to (111.72, 63.64), 7 um from its nearest pin). A few run far on the lower
 layers (``clknet_3_0_0_clk``: 13.1 um on M4 and 19.9 um on M5). Both kinds were there in R07's
 trunk route with no signal net in the way, so the third attempt kept the router itself off the
-lower layers, with the trunk routed alone on R07's global-route database at three threads:
+lower layers, with the trunk routed alone on R07's global-route database at three threads
+(``tests/cases/trunk/keepout_route.tcl`` for the keep-outs):
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +183,11 @@ lower layers, with the trunk routed alone on R07's global-route database at thre
    * - R07, nothing kept out
      - M4 231 um, M5 412 um, M6 1,223 um, M7 745 um, 115 markers after one iteration
    * - M4 and M5 kept out except 0.45 um around each trunk pin (8,944 blockages)
-     - M2 250 um, M3 320 um, M4 56 um, M5 44 um after three iterations, 11 markers; the
-       router then crashed while writing access points (signal 11 in
+     - M2 250 um, M3 320 um, M4 56 um, M5 44 um after three iterations, with 11 markers,
+       and then the router crashed while writing access points (signal 11 in
        ``updateDbAccessPoints``), so no database was written
    * - M2 to M5 kept out except 0.45 um around each trunk pin, stored access points
-     - no progress past 60% of the first iteration in 55 minutes (454 markers); stopped
+     - stopped after 55 minutes with no progress past 60% of the first iteration (454 markers)
 
 The keep-outs moved most of the lower-layer wire from M4 and M5 to M2 and M3 rather than
 onto M6 and M7, and with every lower layer kept out the router could not finish. The trunk
@@ -249,13 +250,13 @@ checks on the release database:
      - pass
      - fails
    * - scan shift through every chain of the final netlist
-     - pass; chains 2, 5 and 7 (1,174 flops) do not invert, the others do
+     - pass, with chains 2, 5 and 7 (1,174 flops) not inverting and the others inverting
      - fails
    * - SLVT share
      - pass, 17.6% (8,252 of 46,934 cells)
      - fails
    * - clock tree on sign-off's extraction, flops and SRAM clock pins
-     - pass; skew 53.2, 44.8 and 40.2 ps, insertion 268.2, 202.0 and 166.1 ps at SS, TT and FF
+     - pass, with skew 53.2, 44.8 and 40.2 ps and insertion 268.2, 202.0 and 166.1 ps at SS, TT and FF
      - fails
    * - DFM hand-off report
      - corridor and padding pass, clock trunk fails (58 of 99 nets)
