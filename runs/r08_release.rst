@@ -128,10 +128,22 @@ stage's threshold swap for slew found no pin over its 300 ps threshold and the r
 none over 320 ps, so neither acted.
 
 The resize step itself was changed as well: the nets of every cell within a row of a grown
-cell are now routed again, the cure for the stop on an untouched neighbour's pin in R07's trial
-(DRT-1231). Its trial on R07's routed database was stopped at 40% of the router's first
-iteration, at 19 GB, to leave memory to this run's detailed route, so the cure has not yet been
-seen to work.
+cell are now routed again, meant as the cure for the stop in R07's trial (DRT-1231). It did not
+cure it. The trial (``tests/cases/eco/resize_driver.tcl`` on R07's routed database, twelve
+threads) grew ``place8085`` from BUFx5 to BUFx6f without moving it, routed the nets of the seven
+cells around it again, and stopped after 16 minutes on the same pin as before:
+
+.. code-block:: text
+
+   Trial driver place8085 (BUFx5_ASAP7_75t_L), output slew 234.5 ps, grows to BUFx6f_ASAP7_75t_L
+   Cells within a row of the resized ones: 7
+   [ERROR DRT-1231] Pin u_l1.g_way\[0\].g_set\[16\].tag_q\[28\]$_DFF_P_/SE does not have access point
+
+``place8085`` drives a scan-enable net, and that pin is one of its loads, so the pin sits on
+the net whose wires the step destroyed, not on an untouched net as R07's record says. The
+router found no access point for a load of the rerouted net, and why was not examined. The
+step had nothing to do in R08, so the release database does not depend on it, but a routed
+database cannot yet take a larger cell.
 
 Global route
 ------------

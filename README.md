@@ -121,9 +121,10 @@ build folder runs every stage first.
   (R06), the trunk routed before the signal nets (R07), and the lower layers kept out of the
   trunk's route (R08's trials). Most jogs are M5 steps of under 0.3 um between M6 tracks. A trunk
   whose M6 and M7 wires the flow writes itself is the candidate left.
-- The ECO stage's resize step now routes the nets of neighbouring cells again too, the cure for
-  the router's stop on DRT-1231; it had nothing to do in R08, and its trial was stopped, so the
-  cure has not yet been seen to work.
+- The ECO stage's resize step (a larger cell on the routed database, with an incremental route)
+  still stops on DRT-1231: its trial on R07's database found no access point for a load pin of
+  the grown driver's own net, and routing the neighbours' nets again did not help. It had
+  nothing to do in R08.
 - CI took 22.9 minutes in a clean clone after R07, against an aim of 20. The critical path is
   synthesis (ABC), timing-driven placement and early sign-off, and 20 minutes needs a change to
   synthesis or placement, which changes the design that `make signoff` builds.
