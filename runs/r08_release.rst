@@ -296,6 +296,7 @@ The DFM hand-off report of the release database, as ``make check-dfm`` prints it
 CI time
 -------
 
-CI was not changed in this session, and 20 minutes still needs a change to synthesis or to
+CI was not changed in this session. ``.ci/run`` passed in a fresh clone of 0bda996 with an empty
+HOME in 1,252 s (20.9 minutes, against the 20-minute aim), and 20 minutes still needs a change to synthesis or to
 the timing-driven placement, which would change the design that ``make signoff`` builds. This
 run was the release run, so that change was left for a later run.

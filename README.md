@@ -125,6 +125,6 @@ build folder runs every stage first.
   still stops on DRT-1231: its trial on R07's database found no access point for a load pin of
   the grown driver's own net, and routing the neighbours' nets again did not help. It had
   nothing to do in R08.
-- CI took 22.9 minutes in a clean clone after R07, against an aim of 20. The critical path is
+- CI took 20.9 minutes (1,252 s) in a fresh clone of 0bda996 with an empty HOME, against an aim of 20. The critical path is
   synthesis (ABC), timing-driven placement and early sign-off, and 20 minutes needs a change to
   synthesis or placement, which changes the design that `make signoff` builds.
