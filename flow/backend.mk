@@ -27,14 +27,14 @@ $(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/global_route.stamp
 
 # Detailed routing
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_global_route.odb FORCE
-	$(call stamp,$< flow/route.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/route.tcl flow/trunk.tcl $(BACKEND_COMMON))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,route)
 
 # Timing and routing ECO on the routed database
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_resize.tcl flow/eco_reroute.tcl flow/extract.tcl $(FUNC_SDC) $(BACKEND_COMMON))
+	$(call stamp,$< flow/eco.tcl flow/eco_resize.tcl flow/eco_reroute.tcl flow/trunk.tcl flow/extract.tcl $(FUNC_SDC) $(BACKEND_COMMON))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,eco)

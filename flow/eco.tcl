@@ -5,6 +5,7 @@ source $::env(FLOW_SCRIPTS)/dfm.tcl
 source $::env(FLOW_SCRIPTS)/guards.tcl
 source $::env(FLOW_SCRIPTS)/stage_reports.tcl
 source $::env(FLOW_SCRIPTS)/eco_resize.tcl
+source $::env(FLOW_SCRIPTS)/trunk.tcl
 read_db $::env(FLOW_DIR)/5_route.odb
 source $::env(FLOW_SCRIPTS)/libraries.tcl
 source $::env(FLOW_SCRIPTS)/parasitics.tcl
@@ -22,6 +23,7 @@ puts "Router markers from the first route: $markers"
 set rerouted 0
 if {$markers} {
     set rerouted 1
+    trunk_hold
     set marked [dict create]
     set report [open $route_report]
     foreach line [split [read $report] "\n"] {
@@ -38,6 +40,7 @@ if {$markers} {
     puts "Signal nets at the markers routed again: [dict size $marked]"
     set drc_report $::env(FLOW_DIR)/reports/eco_drc.rpt
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
+    trunk_release
     set markers [router_markers $drc_report]
     puts "Router markers after the ECO route: $markers"
 }
@@ -215,7 +218,9 @@ if {[info exists ::env(ECO_RESIZE)] && !$::env(ECO_RESIZE)} {
     # A whole-die route in a session of its own also extracts, reports the stage and writes
     # 5_eco.odb there, since this session no longer holds the routed database.
     set ::env(ECO_REROUTE_FINAL) $::env(FLOW_DIR)/5_eco.odb
+    trunk_hold
     if {[resize_and_route $grown $::env(FLOW_DIR)/reports/eco_resize_drc.rpt $resized_db]} { exit 0 }
+    trunk_release
     if {![design_is_routed -verbose]} {
         write_db $::env(FLOW_DIR)/5_eco_failed.odb
         error "unrouted nets after the resize route; see 5_eco_failed.odb"

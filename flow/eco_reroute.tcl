@@ -3,6 +3,7 @@
 source $::env(FLOW_SCRIPTS)/settings.tcl
 source $::env(FLOW_SCRIPTS)/dfm.tcl
 source $::env(FLOW_SCRIPTS)/stage_reports.tcl
+source $::env(FLOW_SCRIPTS)/trunk.tcl
 read_db $::env(ECO_REROUTE_IN)
 dfm_trunk_layers
 
@@ -19,6 +20,7 @@ puts "Nets routed again from their guides: $destroyed"
 # Same cap as the route stage
 set drc_report $::env(ECO_REROUTE_DRC)
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 -droute_end_iter 16
+trunk_release
 puts "Router markers after the whole-die route: [router_markers $drc_report]"
 if {![design_is_routed -verbose]} {
     write_db [file rootname $::env(ECO_REROUTE_OUT)]_failed.odb

@@ -4,9 +4,14 @@ source $::env(FLOW_SCRIPTS)/settings.tcl
 source $::env(FLOW_SCRIPTS)/dfm.tcl
 source $::env(FLOW_SCRIPTS)/guards.tcl
 source $::env(FLOW_SCRIPTS)/stage_reports.tcl
+source $::env(FLOW_SCRIPTS)/trunk.tcl
 read_db $::env(FLOW_DIR)/5_global_route.odb
 dfm_trunk_layers
 if {![grt::have_routes]} { error "5_global_route.odb holds no global routes" }
+
+# Clock trunk, drawn by the flow and held fixed while the signal nets are routed
+trunk_plan
+trunk_hold
 
 # Detailed route
 # The route stops after sixteen iterations, and the ECO stage's route takes any markers left.
@@ -15,6 +20,7 @@ set drc_report $::env(FLOW_DIR)/reports/route_drc.rpt
 set end_iteration 16
 if {[info exists ::env(ROUTE_END_ITER)]} { set end_iteration $::env(ROUTE_END_ITER) }
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 -droute_end_iter $end_iteration
+trunk_release
 
 # Router markers
 set markers [router_markers $drc_report]
