@@ -402,12 +402,16 @@ proc trunk_nets {} {
 proc trunk_net_plan {net} { return [[odb::dbStringProperty_find $net trunk_plan] getValue] }
 
 # Trunk held as special nets: the same shapes as special wires, and no guides
+# The pins leave the held nets for the route: with signal pins on special nets the router
+# finishes and then crashes while it writes the pins' access points (signal 11 in
+# updateDbAccessPoints, R10's first route).
 proc trunk_hold {} {
     set held 0
     foreach net [trunk_nets] {
         if {[$net isSpecial]} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         $net clearGuides
+        foreach iterm [$net getITerms] { $iterm disconnect }
         set swire [odb::dbSWire_create $net ROUTED]
         lassign [trunk_net_plan $net] kind coordinate branches
         if {$kind eq "spine"} {
@@ -457,6 +461,12 @@ proc trunk_release {} {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
         $net clearSpecial
         lassign [trunk_net_plan $net] kind coordinate branches
+        foreach branch $branches {
+            lassign $branch pin_kind name
+            if {$pin_kind ne "iterm"} continue
+            lassign [split $name /] instance terminal
+            [[$block findInst $instance] findITerm $terminal] connect $net
+        }
         set wire [odb::dbWire_create $net]
         set encoder [odb::dbWireEncoder]
         $encoder begin $wire
