@@ -15,6 +15,12 @@ set trunk_clearance {
 set trunk_supply_clearance {M1 24 M2 24 M3 24 M4 50 M5 50 M6 45 M7 45}
 set trunk_bin 2000
 
+# Corner-to-corner spacing in nm, the kit's 20 nm on M2 and M3 and 40 nm above, with a margin
+set trunk_corner_clearance {M1 24 M2 24 M3 24 M4 44 M5 44 M6 44 M7 44}
+# The held shapes grow by this much for the router, which keeps its own wires at the corner
+# spacing from ordinary wires but not from special ones (R10's first database had 15 such corners).
+set trunk_hold_margin {M2 16 M3 16 M4 30 M5 30 M6 30 M7 30}
+
 # Cut spacing in nm, the kit's largest for each via layer (V6 wants 45 nm, so two V6 on one spine
 # stand two M6 tracks apart at least)
 set trunk_cut_clearance {V1 30 V2 30 V3 30 V4 33 V5 33 V6 45}
@@ -33,8 +39,19 @@ proc trunk_add_obstacle {layer x1 y1 x2 y2 owner} {
     }
 }
 
+# Two rectangles closer than dx apart side by side in x, dy in y, or corner apart diagonally
+proc trunk_too_close {x1 y1 x2 y2 ox1 oy1 ox2 oy2 dx dy corner} {
+    set gap_x [expr {max($ox1 - $x2, $x1 - $ox2)}]
+    set gap_y [expr {max($oy1 - $y2, $y1 - $oy2)}]
+    if {$gap_x < 0 && $gap_y < 0} { return 1 }
+    if {$gap_x < 0} { return [expr {$gap_y < $dy}] }
+    if {$gap_y < 0} { return [expr {$gap_x < $dx}] }
+    return [expr {hypot($gap_x, $gap_y) < $corner || ($gap_x < $dx && $gap_y < $dy)}]
+}
+
 proc trunk_blocked {layer x1 y1 x2 y2 owner} {
-    global trunk_obstacles trunk_bin trunk_clearance trunk_supply_clearance
+    global trunk_obstacles trunk_bin trunk_clearance trunk_supply_clearance trunk_corner_clearance
+    set corner [dict get $trunk_corner_clearance $layer]
     lassign [dict get $trunk_clearance $layer] across along
     if {[[trunk_layer $layer] getDirection] eq "HORIZONTAL"} {
         set dx $along; set dy $across
@@ -51,8 +68,7 @@ proc trunk_blocked {layer x1 y1 x2 y2 owner} {
                 # Shapes of the same net may overlap, but not stand too close apart
                 if {$other eq $owner && $ox1 <= $x2 && $ox2 >= $x1 && $oy1 <= $y2 && $oy2 >= $y1} continue
                 set extra [expr {$other eq "supply" ? $supply : 0}]
-                if {$ox1 < $x2 + $dx + $extra && $ox2 > $x1 - $dx - $extra &&
-                    $oy1 < $y2 + $dy + $extra && $oy2 > $y1 - $dy - $extra} { return 1 }
+                if {[trunk_too_close $x1 $y1 $x2 $y2 $ox1 $oy1 $ox2 $oy2 [expr {$dx + $extra}] [expr {$dy + $extra}] [expr {$corner + $extra}]]} { return 1 }
             }
         }
     }
@@ -60,7 +76,7 @@ proc trunk_blocked {layer x1 y1 x2 y2 owner} {
 }
 
 # Cuts closer than the kit's spacing to a placed cut of any net, or to one of the given cuts
-# A cut at the same place is the same via.
+# Branches share the spine's via where they meet it; two stacks never share a via.
 proc trunk_cut_blocked {cut {others {}}} {
     global trunk_obstacles trunk_bin trunk_cut_clearance
     lassign $cut layer x1 y1 x2 y2
@@ -77,7 +93,7 @@ proc trunk_cut_blocked {cut {others {}}} {
     }
     foreach box $boxes {
         lassign $box ox1 oy1 ox2 oy2
-        if {$ox1 == $x1 && $oy1 == $y1 && $ox2 == $x2 && $oy2 == $y2} continue
+        if {$layer eq "V6" && $ox1 == $x1 && $oy1 == $y1 && $ox2 == $x2 && $oy2 == $y2} continue
         if {$ox1 < $x2 + $gap && $ox2 > $x1 - $gap && $oy1 < $y2 + $gap && $oy2 > $y1 - $gap} { return 1 }
     }
     return 0
@@ -85,9 +101,10 @@ proc trunk_cut_blocked {cut {others {}}} {
 
 # Metal shapes of one net that neither touch nor keep their clearance
 proc trunk_shapes_clash {shapes others} {
-    global trunk_clearance
+    global trunk_clearance trunk_corner_clearance
     foreach shape $shapes {
         lassign $shape layer x1 y1 x2 y2
+        set corner [dict get $trunk_corner_clearance $layer]
         lassign [dict get $trunk_clearance $layer] across along
         if {[[trunk_layer $layer] getDirection] eq "HORIZONTAL"} {
             set dx $along; set dy $across
@@ -98,7 +115,7 @@ proc trunk_shapes_clash {shapes others} {
             lassign $other other_layer ox1 oy1 ox2 oy2
             if {$other_layer ne $layer} continue
             if {$ox1 <= $x2 && $ox2 >= $x1 && $oy1 <= $y2 && $oy2 >= $y1} continue
-            if {$ox1 < $x2 + $dx && $ox2 > $x1 - $dx && $oy1 < $y2 + $dy && $oy2 > $y1 - $dy} { return 1 }
+            if {[trunk_too_close $x1 $y1 $x2 $y2 $ox1 $oy1 $ox2 $oy2 $dx $dy $corner]} { return 1 }
         }
     }
     return 0
@@ -406,6 +423,8 @@ proc trunk_net_plan {net} { return [[odb::dbStringProperty_find $net trunk_plan]
 # finishes and then crashes while it writes the pins' access points (signal 11 in
 # updateDbAccessPoints, R10's first route).
 proc trunk_hold {} {
+    global trunk_hold_margin
+    set die [[ord::get_db_block] getDieArea]
     set held 0
     foreach net [trunk_nets] {
         if {[$net isSpecial]} continue
@@ -413,20 +432,20 @@ proc trunk_hold {} {
         $net clearGuides
         foreach iterm [$net getITerms] { $iterm disconnect }
         set swire [odb::dbSWire_create $net ROUTED]
+        set rects {}
         lassign [trunk_net_plan $net] kind coordinate branches
         if {$kind eq "spine"} {
             set tracks [lsort -integer [lmap branch $branches { lindex $branch 2 6 }]]
-            odb::dbSBox_create $swire [trunk_layer M7] [expr {$coordinate - 16}] [expr {[lindex $tracks 0] - 35}] \
-                [expr {$coordinate + 16}] [expr {[lindex $tracks end] + 35}] NONE
+            lappend rects [list M7 [expr {$coordinate - 16}] [expr {[lindex $tracks 0] - 35}] [expr {$coordinate + 16}] [expr {[lindex $tracks end] + 35}]]
         } else {
             set columns [lsort -integer [lmap branch $branches { lindex $branch 2 5 }]]
-            odb::dbSBox_create $swire [trunk_layer M6] {*}[lrange [trunk_branch_box [lindex $columns 0] $coordinate [lindex $columns end]] 1 end] NONE
+            lappend rects [trunk_branch_box [lindex $columns 0] $coordinate [lindex $columns end]]
         }
         foreach branch $branches {
             lassign $branch pin_kind name stack
             lassign $stack pin_layer xv yv x3 y4 x5 y6
             if {$kind eq "spine"} {
-                odb::dbSBox_create $swire [trunk_layer M6] {*}[lrange [trunk_branch_box $x5 $y6 $coordinate] 1 end] NONE
+                lappend rects [trunk_branch_box $x5 $y6 $coordinate]
                 odb::dbSBox_create $swire [trunk_via VIA67] $coordinate $y6 NONE
             }
             if {$pin_kind eq "bterm"} continue
@@ -435,10 +454,13 @@ proc trunk_hold {} {
             odb::dbSBox_create $swire [trunk_via VIA34] $x3 $y4 NONE
             odb::dbSBox_create $swire [trunk_via VIA23] $x3 $yv NONE
             if {$pin_layer eq "M1"} { odb::dbSBox_create $swire [trunk_via VIA12] $xv $yv NONE }
-            foreach shape [trunk_stack_shapes $stack] {
-                lassign $shape layer x1 y1 x2 y2
-                odb::dbSBox_create $swire [trunk_layer $layer] $x1 $y1 $x2 $y2 NONE
-            }
+            lappend rects {*}[trunk_stack_shapes $stack]
+        }
+        foreach rect $rects {
+            lassign $rect layer x1 y1 x2 y2
+            set grow [dict get $trunk_hold_margin $layer]
+            odb::dbSBox_create $swire [trunk_layer $layer] [expr {max($x1 - $grow, [$die xMin])}] [expr {max($y1 - $grow, [$die yMin])}] \
+                [expr {min($x2 + $grow, [$die xMax])}] [expr {min($y2 + $grow, [$die yMax])}] NONE
         }
         $net setSpecial
         incr held
@@ -471,6 +493,7 @@ proc trunk_release {} {
         set encoder [odb::dbWireEncoder]
         $encoder begin $wire
         set junctions [dict create]
+        set landings [dict create]
         if {$kind eq "spine"} {
             $encoder newPath [trunk_layer M7] ROUTED
             foreach y6 [lsort -integer -unique [lmap branch $branches { lindex $branch 2 6 }]] {
@@ -494,8 +517,13 @@ proc trunk_release {} {
             lassign $branch pin_kind name stack
             lassign $stack pin_layer xv yv x3 y4 x5 y6
             if {$kind eq "spine"} {
-                $encoder newPath [dict get $junctions $y6] ROUTED
-                $encoder addTechVia [trunk_via VIA67]
+                # One via where branches meet the spine on the same track
+                if {[dict exists $landings $y6]} {
+                    $encoder newPath [dict get $landings $y6] ROUTED
+                } else {
+                    $encoder newPath [dict get $junctions $y6] ROUTED
+                    dict set landings $y6 [$encoder addTechVia [trunk_via VIA67]]
+                }
                 trunk_patch $encoder [trunk_branch_box $x5 $y6 $coordinate] $coordinate $y6
                 if {$x5 != $coordinate} { $encoder addPoint $x5 $y6 }
                 if {$pin_kind eq "bterm"} {
