@@ -143,10 +143,13 @@ by hand. The spine shape would not meet the trunk rule by itself either: in run 
 routed alone, with no signal net in the way, still ran a quarter of its length on M4 and M5,
 because the trunk's layer range binds the global router only and the detailed router leaves
 the guides wherever a lower layer is cheaper, whatever the trunk's shape. In the release
-database (R08) 58 of the 99 trunk nets still break the rule: in 32 a pin's via stack ends
-within 1 um of the allowed 0.5 um, and 26 run 1 to 16 um on M4 and M5 (run R09). Skew is
-held within 80 ps and insertion delay within 350 ps, both measured over flip-flop and SRAM
-clock pins.
+database (R08) 58 of the 99 trunk nets broke the rule. The flow therefore draws the trunk's
+wires itself after global routing: a via stack at each pin, on the layers' tracks and within
+0.5 um of the pin, an M6 branch from each stack, and an M7 spine where a net's branches meet.
+The trunk is held fixed while the router works on the signal nets. In run R10 every trunk net
+met the rule, and the longer branches raised skew from 53.2 to 67.6 ps and insertion delay from
+268.2 to 292.3 ps at SS. Skew is held within 80 ps and insertion delay within 350 ps, both
+measured over flip-flop and SRAM clock pins.
 
 Timing budget
 -------------
@@ -276,7 +279,8 @@ Three rules from the product's DFM review are applied by one build-time script
 * Clock trunks: the tree from the root through the cluster buffers is routed on M6 and M7 only.
   The global router holds every clock net that clocks no register to the clock layers, and it
   counts a clock gate as no register, so the script marks the cluster nets into the gates as
-  signal nets before global routing.
+  signal nets before global routing. The route stage then draws the trunk's wires itself, since
+  the detailed router does not keep to the global router's layers.
 
 A hand-off report from the routed database (``make check-dfm``) shows the corridor empty, every
 trunk net on M6 and M7, and the padding intact, where only filler may stand in a padding site.

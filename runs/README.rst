@@ -258,6 +258,16 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,360
      - 46,934
+   * - R10 R08's clone, route onward with the flow-drawn trunk: DFM report clean, sign-off fails on the trunk's own shapes (71 routing-rule items, 6 DRC markers) and on the views, which were compared before their update
+     - bd7fb7f
+     - sign-off run
+     - +5.5
+     - 0
+     - +5.5 (func and shift at FF)
+     - 0
+     - 6
+     - 13,360
+     - 46,934
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -16,10 +16,11 @@ in the `--release` run (30 groups). Every project check passes except the DFM ha
 whose clock-trunk rule fails with 58 of 99 trunk nets jogging on M4 or M5 away from their
 pins. The requirements make that report's being clean a condition of completion, so the block
 is not signed off as a whole. The rule is listed in `signoff/pending`, which describes three different
-attempts to meet it. Later commits change the ECO stage's resize step and the documents
-(run R09, `runs/r09_eco_resize_and_ci.rst`). `make signoff` at 43b1786 in R08's clone rebuilt
-the ECO stage into a byte-identical database, and sign-off and the own checks gave R08's
-verdicts and figures again, since the resize step does not act on R08.
+attempts to meet it. Later commits change the ECO stage's resize step (run R09,
+`runs/r09_eco_resize_and_ci.rst`, which rebuilt R08's ECO stage byte-identical at 43b1786) and,
+from 4da5df0 on, the route stage, which now draws the clock trunk itself. The figures below stay
+R08's until a run of the new route stage passes sign-off: R10 passed the DFM report but failed
+sign-off on the drawn trunk's shapes (see Open).
 
 ## Targets and results
 
@@ -126,13 +127,14 @@ build folder runs every stage first.
 
 ## Open
 
-- Clock trunks (`signoff/pending`): 58 of 99 trunk nets run below M6 away from their pins. In 32
-  of them a pin's via stack ends within 1 um of the allowed 0.5 um, and 26 run 1 to 16 um on M4
-  and M5, because the trunk's layer range binds the global router only (R09). Three attempts
-  missed: the trunk layers at full capacity with the cluster nets on the signal layers (R06), the
-  trunk routed before the signal nets (R07), and the lower layers kept out of the trunk's route
-  (R08's trials). A trunk whose M6 and M7 wires and pin stacks the flow writes itself, held fixed
-  while the other nets are routed, is the candidate left.
+- Clock trunks (`signoff/pending` for release 1.0): 58 of 99 trunk nets of R08 run below M6
+  away from their pins, because the trunk's layer range binds the global router only. Since
+  4da5df0 the flow draws the trunk itself on M6 and M7, with a via stack at each pin, and holds it
+  fixed while the router works (`flow/trunk.tcl`). Run R10 (`runs/r10_clock_trunk.rst`), the route
+  onward from R08's global-route database, passed the DFM report with all 99 trunk nets on the
+  rule, but sign-off failed on the drawn shapes themselves: doubled V6 cuts where branches meet a
+  spine, corners closer than the kit's spacing, and one shared V5. The fix is in 3096bf4, and run
+  R11 repeats the route with it.
 - The ECO stage's first step, which routes again the nets at the first route's markers, runs the
   same incremental route as the resize step without its fallback, so it would stop on a database
   like R07's. R07 and R08 left no marker. The same fallback there would have to restart the
@@ -140,9 +142,11 @@ build folder runs every stage first.
   incremental attempt would first have to move into a session of its own.
 - During the resize step's fallback the stopped session holds about 20 GB while the whole-die
   route peaks at 23 GB, close to this machine's 47 GB in all.
-- CI time: `.ci/run` passes but is not reliably within 20 minutes. With the same CI files it took
-  1,071 s (CI's own run of bdd99bb), 1,129 s and 1,252 s in fresh clones, and 1,489 s in a fresh
-  clone of 4925b71 with nothing else running, where synthesis took 7.4 minutes and placement
-  13.7 (6.3 and 9.5 in the 1,129 s run). Placement at fifteen threads instead of eleven made CI
-  slower (1,354 s) and was withdrawn (R09). Getting under 20 minutes with margin needs a change to
-  synthesis or placement, which changes the design that `make signoff` builds.
+- CI time: `.ci/run` passes but is not within 20 minutes. With the same CI files it took
+  1,071 s (CI's own run of bdd99bb), 1,129 s and 1,252 s in fresh clones, 1,489 s in a fresh
+  clone of 4925b71 with nothing else running, and 1,503 s in CI's own run of 68b6936. Placement
+  at fifteen threads made CI slower (R09). In R10's trials the time is in placement's
+  timing-driven rebuffering (314 s of a 9.5-minute placement) and in ABC (324 s of synthesis);
+  virtual timing-driven iterations and placement at one corner did not cut it, and placement
+  without timing-driven iterations left the placement stage's repair stalled at -416.6 ps. A cut
+  changes the design that `make signoff` builds, so it needs a closure run of its own.
