@@ -268,6 +268,16 @@ estimate. Each run has a short record beside this page.
      - 6
      - 13,360
      - 46,934
+   * - R11 as R10 with the trunk fix: route kept 2 markers (one at a grown trunk shape), the ECO stage's marker route stopped on DRT-1231
+     - 3096bf4
+     - routed, ECO stage stopped
+     -
+     -
+     -
+     -
+     - 2 router markers
+     -
+     -
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -7,8 +7,9 @@ router only, and three attempts to steer the router (R06 to R08) left 58 of the 
 with M4 or M5 wire away from their pins. In R10 the flow draws the trunk itself
 (``flow/trunk.tcl``) and the router routes the signal nets around it. R10's routed database
 passes the DFM hand-off report for the first time, with every trunk net on M6 and M7, but
-sign-off found faults in the drawn shapes themselves. They are fixed in 3096bf4, and run R11
-repeats the route with the fix.
+sign-off found faults in the drawn shapes themselves. They are fixed in 3096bf4, and run R11,
+the same route with that fix, did not reach sign-off: its route kept two markers and the ECO
+stage's route then stopped on DRT-1231.
 
 How the trunk is drawn
 ----------------------
@@ -172,6 +173,40 @@ by 16 nm on M2 and M3 and 30 nm above, so that the router keeps its corners away
 ones. On the trunk-only layout drawn with the fix, sign-off's routing rules all passed (only
 the unrouted signal nets' opens failed, as expected there) and its DRC passed.
 
+R11: the route with the fix
+---------------------------
+
+R11 is the same ``make views`` and ``make signoff`` in R08's clone with the flow of 3096bf4.
+The planner drew all 99 nets (one again on a second attempt). The route took 71 minutes and
+kept two markers from its fifth iteration to its seventeenth and last (23,020, 3,941, 3,221, 97,
+then 2):
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:net5409 net:net5004
+           bbox = (64.1110, 79.4880) - (64.1660, 79.5060) on Layer M2
+   violation type: Metal Spacing
+           srcs: net:clknet_3_1_0_clk net:net5712
+           bbox = (52.5290, 40.6440) - (52.5440, 40.6620) on Layer M2
+
+The second is where R10 had a corner of ``net5712`` against the same trunk net. The wire of
+``net5712`` there lies 49 nm from the real M2 piece of the stack at ``clkbuf_5_7_0_clk/A``, clear
+of the kit's spacing, but within the 16 nm that the held shape grew by, so the router could not
+clear it. The short between two signal nets lies more than 0.2 um from any trunk stack and was not
+traced further. The ECO stage then routed the nets at the markers again, with the trunk held,
+and that incremental route stopped as R07's did in R09:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_l1.g_way\[1\].g_set\[10\].tag_q\[31\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 46 DRT-1231
+
+The marker step has no whole-die fallback, a weakness that R09 listed. R11 therefore has no
+final database, and no sign-off run. Two changes follow from it: the planner should keep its M2
+pieces off the M2 tracks over other nets' pins rather than rely on the router to clear grown
+shapes, and the marker step needs the same fallback as the resize step.
+
 CI time
 -------
 
@@ -206,7 +241,8 @@ needs a closure run of its own. The item stays open.
 Not checked or still open
 -------------------------
 
-* R10's database is not a release candidate: sign-off failed on the trunk's own shapes.
+* R10's database is not a release candidate: sign-off failed on the trunk's own shapes. R11,
+  with the fix, stopped in the ECO stage before sign-off.
 * Sign-off's DRC samples 54 of the die's 270 windows. The drawn trunk alone was checked in five
   draws, and sign-off's routing check, which passed on the trunk-only layout after the fix,
   reads the whole die.

@@ -20,7 +20,7 @@ attempts to meet it. Later commits change the ECO stage's resize step (run R09,
 `runs/r09_eco_resize_and_ci.rst`, which rebuilt R08's ECO stage byte-identical at 43b1786) and,
 from 4da5df0 on, the route stage, which now draws the clock trunk itself. The figures below stay
 R08's until a run of the new route stage passes sign-off: R10 passed the DFM report but failed
-sign-off on the drawn trunk's shapes (see Open).
+sign-off on the drawn trunk's shapes, and R11, with the fix, stopped in the ECO stage (see Open).
 
 ## Targets and results
 
@@ -133,13 +133,16 @@ build folder runs every stage first.
   fixed while the router works (`flow/trunk.tcl`). Run R10 (`runs/r10_clock_trunk.rst`), the route
   onward from R08's global-route database, passed the DFM report with all 99 trunk nets on the
   rule, but sign-off failed on the drawn shapes themselves: doubled V6 cuts where branches meet a
-  spine, corners closer than the kit's spacing, and one shared V5. The fix is in 3096bf4, and run
-  R11 repeats the route with it.
+  spine, corners closer than the kit's spacing, and one shared V5. With the fix of 3096bf4, run
+  R11's route kept two markers, one where a trunk shape grown for the router crowds a
+  neighbouring pin's wire, and the ECO stage's marker route then stopped on DRT-1231. Next: keep
+  the stacks' M2 pieces off other nets' pin tracks, and give the marker route the resize step's
+  whole-die fallback.
 - The ECO stage's first step, which routes again the nets at the first route's markers, runs the
-  same incremental route as the resize step without its fallback, so it would stop on a database
-  like R07's. R07 and R08 left no marker. The same fallback there would have to restart the
-  stage from the new database while the stopped session still holds about 20 GB, so the
-  incremental attempt would first have to move into a session of its own.
+  same incremental route as the resize step without its fallback, and R11's stopped there on
+  DRT-1231. The same fallback there would have to restart the stage from the new database while
+  the stopped session still holds about 20 GB, so the incremental attempt would first have to
+  move into a session of its own.
 - During the resize step's fallback the stopped session holds about 20 GB while the whole-die
   route peaks at 23 GB, close to this machine's 47 GB in all.
 - CI time: `.ci/run` passes but is not within 20 minutes. With the same CI files it took
