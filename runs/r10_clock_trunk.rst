@@ -115,6 +115,9 @@ markers (22,524, 3,731, 3,013, 78, 1, 1 and 0 after the seven iterations).
      - 17.6%
      - 17.6% (8,243 of 46,934 cells)
 
+.. image:: r10_clock_nets.png
+   :alt: R10's routed database, clock nets only: the drawn trunk's M6 branches and M7 spines over the whole tree
+
 The drawn trunk gives longer clock paths than the tree builder assumed, since a branch runs to
 the spine and back rather than the shortest way, and skew rose by 14 ps at SS, still within
 80 ps. Hold at FF fell to +5.5 ps, met with the 10 ps of hold uncertainty that the constraints
