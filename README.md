@@ -147,7 +147,8 @@ build folder runs every stage first.
   route peaks at 23 GB, close to this machine's 47 GB in all.
 - CI time: `.ci/run` passes but is not within 20 minutes. With the same CI files it took
   1,071 s (CI's own run of bdd99bb), 1,129 s and 1,252 s in fresh clones, 1,489 s in a fresh
-  clone of 4925b71 with nothing else running, and 1,503 s in CI's own run of 68b6936. Placement
+  clone of 4925b71 with nothing else running, 1,503 s in CI's own run of 68b6936, and
+  1,374 s in a fresh clone of 73a4ee6 with an empty HOME (R10's session). Placement
   at fifteen threads made CI slower (R09). In R10's trials the time is in placement's
   timing-driven rebuffering (314 s of a 9.5-minute placement) and in ABC (324 s of synthesis);
   virtual timing-driven iterations and placement at one corner did not cut it, and placement
