@@ -6,7 +6,10 @@ source $::env(FLOW_SCRIPTS)/guards.tcl
 source $::env(FLOW_SCRIPTS)/stage_reports.tcl
 source $::env(FLOW_SCRIPTS)/eco_resize.tcl
 source $::env(FLOW_SCRIPTS)/trunk.tcl
-read_db $::env(FLOW_DIR)/5_route.odb
+# ECO_ROUTED names a database whose markers were routed already, by the whole-die route below.
+set routed_db $::env(FLOW_DIR)/5_route.odb
+if {[info exists ::env(ECO_ROUTED)]} { set routed_db $::env(ECO_ROUTED) }
+read_db $routed_db
 source $::env(FLOW_SCRIPTS)/libraries.tcl
 source $::env(FLOW_SCRIPTS)/parasitics.tcl
 dfm_trunk_layers
@@ -18,11 +21,13 @@ dfm_trunk_layers
 # after extraction, which rewrites the wires, the router reported over 900,000 markers on R05's
 # database.
 set route_report $::env(FLOW_DIR)/reports/route_drc.rpt
+set drc_report $::env(FLOW_DIR)/reports/eco_drc.rpt
 set markers [router_markers $route_report]
 puts "Router markers from the first route: $markers"
-set rerouted 0
-if {$markers} {
-    set rerouted 1
+if {[info exists ::env(ECO_ROUTED)]} {
+    set markers [router_markers $drc_report]
+    puts "Router markers after the whole-die route: $markers"
+} elseif {$markers} {
     trunk_hold
     set marked [dict create]
     set report [open $route_report]
@@ -38,22 +43,34 @@ if {$markers} {
     close $report
     dict for {name net} $marked { odb::dbWire_destroy [$net getWire] }
     puts "Signal nets at the markers routed again: [dict size $marked]"
-    set drc_report $::env(FLOW_DIR)/reports/eco_drc.rpt
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
+
+    # This route can stop on DRT-1231 as the resize route can (see eco_resize.tcl; R11 stopped
+    # on a scan-enable pin). The whole die is then routed again in a session of its own, and the
+    # stage starts over from that database in another.
+    set marked_db $::env(FLOW_DIR)/5_eco_marked.odb
+    write_db $marked_db
+    if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8} message]} {
+        if {![string match *DRT-1231* $message]} { error $message $::errorInfo }
+        puts "WARNING: the marker route stopped ($message); the whole die is routed again"
+        set ::env(ECO_REROUTE_IN) $marked_db
+        set ::env(ECO_REROUTE_OUT) $::env(FLOW_DIR)/5_eco_routed.odb
+        set ::env(ECO_REROUTE_DRC) $drc_report
+        exec openroad -threads [thread_count] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco_reroute.tcl >@ stdout 2>@ stderr
+        set ::env(ECO_ROUTED) $::env(ECO_REROUTE_OUT)
+        exec openroad -threads [thread_count] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco.tcl >@ stdout 2>@ stderr
+        exit 0
+    }
     trunk_release
     set markers [router_markers $drc_report]
     puts "Router markers after the ECO route: $markers"
+    set routed_db $::env(FLOW_DIR)/5_eco_routed.odb
+    write_db $routed_db
 }
 # Markers left here go on to sign-off, which judges the routing; an open net stops the flow.
 if {$markers} { puts "WARNING: $markers router markers left after the ECO route" }
 if {![design_is_routed -verbose]} {
     write_db $::env(FLOW_DIR)/5_eco_failed.odb
     error "unrouted nets after the ECO route; see 5_eco_failed.odb"
-}
-set routed_db $::env(FLOW_DIR)/5_route.odb
-if {$rerouted} {
-    set routed_db $::env(FLOW_DIR)/5_eco_routed.odb
-    write_db $routed_db
 }
 
 # Extracted wires

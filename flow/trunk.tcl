@@ -17,9 +17,12 @@ set trunk_bin 2000
 
 # Corner-to-corner spacing in nm, the kit's 20 nm on M2 and M3 and 40 nm above, with a margin
 set trunk_corner_clearance {M1 24 M2 24 M3 24 M4 44 M5 44 M6 44 M7 44}
-# The held shapes grow by this much for the router, which keeps its own wires at the corner
-# spacing from ordinary wires but not from special ones (R10's first database had 15 such corners).
-set trunk_hold_margin {M2 16 M3 16 M4 30 M5 30 M6 30 M7 30}
+# The held shapes grow by this much {across along} for the router, which keeps its own wires at
+# the corner spacing from ordinary wires but not from special ones (R10's first database had 15
+# such corners). On M2 and M3 a few nm across keeps the router off the tracks beside a shape and
+# far enough from its corners; growing along the track too took the access of a pin on the same
+# track (R11's route kept a marker there).
+set trunk_hold_margin {M2 {5 0} M3 {5 0} M4 {30 30} M5 {30 30} M6 {30 30} M7 {30 30}}
 
 # Cut spacing in nm, the kit's largest for each via layer (V6 wants 45 nm, so two V6 on one spine
 # stand two M6 tracks apart at least)
@@ -458,9 +461,14 @@ proc trunk_hold {} {
         }
         foreach rect $rects {
             lassign $rect layer x1 y1 x2 y2
-            set grow [dict get $trunk_hold_margin $layer]
-            odb::dbSBox_create $swire [trunk_layer $layer] [expr {max($x1 - $grow, [$die xMin])}] [expr {max($y1 - $grow, [$die yMin])}] \
-                [expr {min($x2 + $grow, [$die xMax])}] [expr {min($y2 + $grow, [$die yMax])}] NONE
+            lassign [dict get $trunk_hold_margin $layer] across along
+            if {[[trunk_layer $layer] getDirection] eq "HORIZONTAL"} {
+                set grow_x $along; set grow_y $across
+            } else {
+                set grow_x $across; set grow_y $along
+            }
+            odb::dbSBox_create $swire [trunk_layer $layer] [expr {max($x1 - $grow_x, [$die xMin])}] [expr {max($y1 - $grow_y, [$die yMin])}] \
+                [expr {min($x2 + $grow_x, [$die xMax])}] [expr {min($y2 + $grow_y, [$die yMax])}] NONE
         }
         $net setSpecial
         incr held
