@@ -6,13 +6,6 @@ source $::env(FLOW_SCRIPTS)/guards.tcl
 source $::env(FLOW_SCRIPTS)/stage_reports.tcl
 source $::env(FLOW_SCRIPTS)/eco_resize.tcl
 source $::env(FLOW_SCRIPTS)/trunk.tcl
-# ECO_ROUTED names a database whose markers were routed already, by the whole-die route below.
-set routed_db $::env(FLOW_DIR)/5_route.odb
-if {[info exists ::env(ECO_ROUTED)]} { set routed_db $::env(ECO_ROUTED) }
-read_db $routed_db
-source $::env(FLOW_SCRIPTS)/libraries.tcl
-source $::env(FLOW_SCRIPTS)/parasitics.tcl
-dfm_trunk_layers
 
 # Router markers left by the first route
 # The signal nets at each marker lose their wires and are routed again on the routed database;
@@ -20,52 +13,39 @@ dfm_trunk_layers
 # iterations, most of them signal wires against the supply stacks on M3. This route runs first:
 # after extraction, which rewrites the wires, the router reported over 900,000 markers on R05's
 # database.
+# The route runs in a session of its own, since it can stop on DRT-1231 as the resize route can
+# (see eco_resize.tcl; R11 stopped on a scan-enable pin), and the whole die is then routed again
+# in another while this session holds no database.
 set route_report $::env(FLOW_DIR)/reports/route_drc.rpt
 set drc_report $::env(FLOW_DIR)/reports/eco_drc.rpt
 set markers [router_markers $route_report]
 puts "Router markers from the first route: $markers"
-if {[info exists ::env(ECO_ROUTED)]} {
-    set markers [router_markers $drc_report]
-    puts "Router markers after the whole-die route: $markers"
-} elseif {$markers} {
-    trunk_hold
-    set marked [dict create]
-    set report [open $route_report]
-    foreach line [split [read $report] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source [regexp -all -inline {net:\S+} $sources] {
-            set name [string range $source 4 end]
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ ""} $name]] }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { dict set marked [$net getName] $net }
-        }
+set routed_db $::env(FLOW_DIR)/5_route.odb
+if {$markers} {
+    set ::env(ECO_REROUTE_IN) $routed_db
+    set routed_db $::env(FLOW_DIR)/5_eco_routed.odb
+    set ::env(ECO_REROUTE_OUT) $routed_db
+    set ::env(ECO_REROUTE_DRC) $drc_report
+    set ::env(ECO_REROUTE_MARKERS) $route_report
+    set ::env(ECO_REROUTE_MARKED) $::env(FLOW_DIR)/5_eco_marked.odb
+    set reroute [list openroad -threads [thread_count] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco_reroute.tcl]
+    if {[catch {exec {*}$reroute >@ stdout 2>@ stderr} message options]} {
+        # Exit status 3 is the marker route's stop on DRT-1231.
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3} { error "the marker route failed: $message" }
+        puts "WARNING: the marker route stopped on DRT-1231; the whole die is routed again"
+        set ::env(ECO_REROUTE_IN) $::env(ECO_REROUTE_MARKED)
+        unset ::env(ECO_REROUTE_MARKERS)
+        exec {*}$reroute >@ stdout 2>@ stderr
     }
-    close $report
-    dict for {name net} $marked { odb::dbWire_destroy [$net getWire] }
-    puts "Signal nets at the markers routed again: [dict size $marked]"
-
-    # This route can stop on DRT-1231 as the resize route can (see eco_resize.tcl; R11 stopped
-    # on a scan-enable pin). The whole die is then routed again in a session of its own, and the
-    # stage starts over from that database in another.
-    set marked_db $::env(FLOW_DIR)/5_eco_marked.odb
-    write_db $marked_db
-    if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8} message]} {
-        if {![string match *DRT-1231* $message]} { error $message $::errorInfo }
-        puts "WARNING: the marker route stopped ($message); the whole die is routed again"
-        set ::env(ECO_REROUTE_IN) $marked_db
-        set ::env(ECO_REROUTE_OUT) $::env(FLOW_DIR)/5_eco_routed.odb
-        set ::env(ECO_REROUTE_DRC) $drc_report
-        exec openroad -threads [thread_count] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco_reroute.tcl >@ stdout 2>@ stderr
-        set ::env(ECO_ROUTED) $::env(ECO_REROUTE_OUT)
-        exec openroad -threads [thread_count] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco.tcl >@ stdout 2>@ stderr
-        exit 0
-    }
-    trunk_release
     set markers [router_markers $drc_report]
     puts "Router markers after the ECO route: $markers"
-    set routed_db $::env(FLOW_DIR)/5_eco_routed.odb
-    write_db $routed_db
 }
+read_db $routed_db
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
+dfm_trunk_layers
+
 # Markers left here go on to sign-off, which judges the routing; an open net stops the flow.
 if {$markers} { puts "WARNING: $markers router markers left after the ECO route" }
 if {![design_is_routed -verbose]} {

@@ -1,4 +1,5 @@
-# Whole-die detailed route of an ECO database from the guides that it keeps
+# Detailed route of an ECO database: the nets at the router's markers, or the whole die from the
+# guides that the database keeps
 
 source $::env(FLOW_SCRIPTS)/settings.tcl
 source $::env(FLOW_SCRIPTS)/dfm.tcl
@@ -7,24 +8,50 @@ source $::env(FLOW_SCRIPTS)/trunk.tcl
 read_db $::env(ECO_REROUTE_IN)
 dfm_trunk_layers
 
-# Every signal wire goes, so that no net starts from a partial route.
+trunk_hold
 set block [ord::get_db_block]
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+if {[info exists ::env(ECO_REROUTE_MARKERS)]} {
+    # Nets at the router's markers lose their wires, and every other wire stays.
+    set marked [dict create]
+    set report [open $::env(ECO_REROUTE_MARKERS)]
+    foreach line [split [read $report] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { dict set marked [$net getName] $net }
+        }
+    }
+    close $report
+    dict for {name net} $marked { odb::dbWire_destroy [$net getWire] }
+    puts "Signal nets at the markers routed again: [dict size $marked]"
+    write_db $::env(ECO_REROUTE_MARKED)
+    set end_iteration 8
+} else {
+    # Every signal wire goes, so that no net starts from a partial route.
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    puts "Nets routed again from their guides: $destroyed"
+    # Same cap as the route stage
+    set end_iteration 16
 }
-puts "Nets routed again from their guides: $destroyed"
 
-# Same cap as the route stage
 set drc_report $::env(ECO_REROUTE_DRC)
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 -droute_end_iter 16
+if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 -droute_end_iter $end_iteration} message]} {
+    if {![info exists ::env(ECO_REROUTE_MARKERS)] || ![string match *DRT-1231* $message]} { error $message $::errorInfo }
+    puts "WARNING: $message"
+    exit 3
+}
 trunk_release
-puts "Router markers after the whole-die route: [router_markers $drc_report]"
+puts "Router markers after the route: [router_markers $drc_report]"
 if {![design_is_routed -verbose]} {
     write_db [file rootname $::env(ECO_REROUTE_OUT)]_failed.odb
-    error "unrouted nets after the whole-die route"
+    error "unrouted nets after the route"
 }
 write_db $::env(ECO_REROUTE_OUT)
 
