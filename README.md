@@ -135,14 +135,16 @@ build folder runs every stage first.
   rule, but sign-off failed on the drawn shapes themselves: doubled V6 cuts where branches meet a
   spine, corners closer than the kit's spacing, and one shared V5. With the fix of 3096bf4, run
   R11's route kept two markers, one where a trunk shape grown for the router crowds a
-  neighbouring pin's wire, and the ECO stage's marker route then stopped on DRT-1231. Next: keep
-  the stacks' M2 pieces off other nets' pin tracks, and give the marker route the resize step's
-  whole-die fallback.
-- The ECO stage's first step, which routes again the nets at the first route's markers, runs the
-  same incremental route as the resize step without its fallback, and R11's stopped there on
-  DRT-1231. The same fallback there would have to restart the stage from the new database while
-  the stopped session still holds about 20 GB, so the incremental attempt would first have to
-  move into a session of its own.
+  neighbouring pin's wire, and the ECO stage's marker route then stopped on DRT-1231. Since
+  8400c46 the held shapes on M2 and M3 are grown across their tracks only (5 nm), so a pin on
+  the same track keeps its access while the adjacent tracks stay closed. No full route has run
+  with it yet.
+- The ECO stage's marker route, which routes again the nets at the first route's markers, runs
+  in a session of its own since 7ea0758. Where it stops on DRT-1231, the stage routes the whole
+  die again in another session from the database with those nets' wires removed, and then
+  carries on. This was tried on R11's database, where the marker route stopped on DRT-1231
+  at `tag_q[31]/SE` and the fallback started, with a stand-in for the whole-die route. The
+  fallback has not yet routed a real database to the end.
 - During the resize step's fallback the stopped session holds about 20 GB while the whole-die
   route peaks at 23 GB, close to this machine's 47 GB in all.
 - CI time: `.ci/run` passes but is not within 20 minutes. With the same CI files it took
