@@ -104,7 +104,7 @@ gives the state at the commit that the README names.
        get two buffers, so that each flop sits one gate below the cluster buffers.
      - clock-tree run, with clock slew from sign-off and skew and insertion delay from the
        project's clock script
-     - sign-off clock slew 43.4 ps at TT in R08, the release database (85.4 ps in R05, before
+     - sign-off clock slew 42.6 ps at TT in run R12, the release database (85.4 ps in R05, before
        the gate groups were also split by span), with skew and insertion as given under R10
    * - R10
      - The locked limits bound neither skew (80 ps) nor insertion delay (350 ps).
@@ -113,8 +113,8 @@ gives the state at the commit that the README names.
        which the skew of this block must include. The project's clock script therefore
        measures both over flop and SRAM clock pins.
      - project clock script, at each full pass
-     - passes on the final database of R08 with the sign-off extraction, with skew 53.2, 44.8
-       and 40.2 ps and insertion 268.2, 202.0 and 166.1 ps at SS, TT and FF, over 9,387
+     - passes on the final database of run R12 with the sign-off extraction, with skew 62.4,
+       47.1 and 38.8 ps and insertion 279.1, 204.2 and 163.9 ps at SS, TT and FF, over 9,387
        flip-flop and 8 SRAM clock pins
    * - R11
      - ``cells = 100000`` lets a netlist of up to 150,000 cells pass, and the plan's estimate

@@ -7,10 +7,9 @@ Kalonji-BTB is delivered to the core's front end as the flat hard macro ``kalonj
 it from north to south for the core's buses, and its northeast corner is left free for the
 core.
 
-Figures on this page come from run R08, the database of release 1.0 (flow scripts of
-7174492), unless another run is named. Sign-off passes that database. Its DFM hand-off report
-fails one rule: 58 of the 99 clock trunk nets jog on M4 or M5 away from their pins, which
-matters only inside the block, since the core sees the trunk through the views alone.
+Figures on this page come from run R12, the database of release 1.1 (flow scripts of
+7ea0758), unless another run is named. Sign-off passes that database, and its DFM hand-off
+report is clean.
 
 Views
 -----
@@ -166,14 +165,14 @@ script. The timing models count their arcs from the ``clk`` pin.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 268.2
-     - 53.2
+     - 279.1
+     - 62.4
    * - TT
-     - 202.0
-     - 44.8
+     - 204.2
+     - 47.1
    * - FF
-     - 166.1
-     - 40.2
+     - 163.9
+     - 38.8
    * - limit
      - 350
      - 80
@@ -239,7 +238,7 @@ the chip's supply to these pins, so the chip budget must hold both.
      - Block
    * - static drop, worst rail
      - 3% of the supply on each rail
-     - 1.68% (VSS), 0.87% (VDD)
+     - 1.67% (VSS), 0.87% (VDD)
    * - power on the workload at TT
      - recorded
      - 42.4 mW

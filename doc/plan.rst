@@ -142,13 +142,15 @@ at SS in run R06), and a hand-built trunk would have to be balanced against 945 
 by hand. The spine shape would not meet the trunk rule by itself either: in run R07 the trunk
 routed alone, with no signal net in the way, still ran a quarter of its length on M4 and M5,
 because the trunk's layer range binds the global router only and the detailed router leaves
-the guides wherever a lower layer is cheaper, whatever the trunk's shape. In the release
-database (R08) 58 of the 99 trunk nets broke the rule. The flow therefore draws the trunk's
+the guides wherever a lower layer is cheaper, whatever the trunk's shape. In the database of
+release 1.0 (R08) 58 of the 99 trunk nets broke the rule. The flow therefore draws the trunk's
 wires itself after global routing: a via stack at each pin, on the layers' tracks and within
 0.5 um of the pin, an M6 branch from each stack, and an M7 spine where a net's branches meet.
-The trunk is held fixed while the router works on the signal nets. In run R10 every trunk net
-met the rule, and the longer branches raised skew from 53.2 to 67.6 ps and insertion delay from
-268.2 to 292.3 ps at SS. Skew is held within 80 ps and insertion delay within 350 ps, both
+The trunk is held fixed while the router works on the signal nets, with its M2 and M3 pieces
+grown across their tracks only, so that the router keeps clear of them without losing a pin on
+the same track. In the release database (R12) every trunk net meets the rule, and the longer
+branches raise skew from 53.2 to 62.4 ps and insertion delay from 268.2 to 279.1 ps at SS
+against R08. Skew is held within 80 ps and insertion delay within 350 ps, both
 measured over flip-flop and SRAM clock pins.
 
 Timing budget

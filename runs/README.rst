@@ -278,6 +278,16 @@ estimate. Each run has a short record beside this page.
      - 2 router markers
      -
      -
+   * - R12 fresh clone of 7ea0758, ``make views``, ``make update-views``, ``make signoff``: flow-drawn trunk, DFM report clean, SIGNOFF PASS; release 1.1
+     - 7ea0758
+     - sign-off run
+     - +7.0
+     - 0
+     - +7.2 (func and shift at FF)
+     - 0
+     - 0
+     - 13,360
+     - 46,934
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

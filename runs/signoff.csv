@@ -6,10 +6,10 @@ kalonji_btb,core_area_um2,24061.7
 kalonji_btb,die_area_um2,24740.8
 kalonji_btb,excepted_endpoints,0
 kalonji_btb,exceptions,2
-kalonji_btb,hold_slack_ns,0.010499
+kalonji_btb,hold_slack_ns,0.007167
 kalonji_btb,period_ns,1.25
-kalonji_btb,power_mw,42.3659
-kalonji_btb,setup_slack_ns,0.011037
+kalonji_btb,power_mw,42.4105
+kalonji_btb,setup_slack_ns,0.006952
 kalonji_btb,synth_cells,43334
 kalonji_btb,timed_endpoints,40812
-kalonji_btb,wire_length_um,432870
+kalonji_btb,wire_length_um,434213

@@ -6,31 +6,27 @@ second level in eight 256x64 SRAMs corrects it four cycles later, a 16-entry hit
 late second-level hits, and an update unit trains both levels from completion. It is built as
 a flat hard macro on ASAP7 for 800 MHz at SS (0.63 V, 100 C).
 
-![Routed design (R08, release 1.0): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r08_routed.png)
+![Routed design (R12, release 1.1): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r12_routed.png)
 
-**Release 1.0, with one DFM rule open.** Release 1.0 is the commit tagged `1.0`. Its database
-is run R08 (RTL frozen at 70587a4, flow scripts of 7174492), built by `make signoff` from a
-fresh clone with an empty build folder at twelve threads, and its record is `runs/r08_release.rst`.
-The sign-off command passes it: `SIGNOFF PASS` in the whole run with `--record` (29 groups) and
-in the `--release` run (30 groups). Every project check passes except the DFM hand-off report,
-whose clock-trunk rule fails with 58 of 99 trunk nets jogging on M4 or M5 away from their
-pins. The requirements make that report's being clean a condition of completion, so the block
-is not signed off as a whole. The rule is listed in `signoff/pending`, which describes three different
-attempts to meet it. Later commits change the ECO stage's resize step (run R09,
-`runs/r09_eco_resize_and_ci.rst`, which rebuilt R08's ECO stage byte-identical at 43b1786) and,
-from 4da5df0 on, the route stage, which now draws the clock trunk itself. The figures below stay
-R08's until a run of the new route stage passes sign-off: R10 passed the DFM report but failed
-sign-off on the drawn trunk's shapes, and R11, with the fix, stopped in the ECO stage (see Open).
+**Release 1.1, signed off.** Release 1.1 is the commit tagged `1.1`. Its database is run R12
+(RTL frozen at 70587a4, flow scripts of 7ea0758), built from a fresh clone with an empty build
+folder at twelve threads, and its record is `runs/r12_release.rst`. The sign-off command passes
+it, `SIGNOFF PASS` in the whole run with `--record` (28 groups) and in the `--release` run
+(29 groups), and every project check passes, the DFM hand-off report included. Both runs stood
+in a folder without the locked limits beside it and list the lock group as not applicable, so
+that group was run on its own in this checkout, where it passes. Release 1.0 (tag `1.0`, run
+R08) passed sign-off too but left the DFM report's clock-trunk rule open, which the trunk that
+the flow now draws on M6 and M7 closes. `signoff/pending` is empty and has been removed.
 
 ## Targets and results
 
-All results are from run R08 (flow scripts of 7174492), on sign-off's extraction where timing is
-concerned, and were given again by `make signoff` at 43b1786 (R09).
+All results are from run R12 (flow scripts of 7ea0758), on sign-off's extraction where timing
+is concerned.
 
 | Target | Specification | Result |
 |---|---|---|
-| Clock, SS | 1.25 ns, 40 ps setup uncertainty, 5% derate | WNS +11.0 ps in func, +5.41 ns in shift |
-| Hold | met at every corner, 10 ps uncertainty | +11.6 ps in func at FF, +10.5 ps in shift at FF; slack passes at SS, TT and FF in both modes |
+| Clock, SS | 1.25 ns, 40 ps setup uncertainty, 5% derate | WNS +7.0 ps in func, +5.41 ns in shift |
+| Hold | met at every corner, 10 ps uncertainty | +7.2 ps in func and in shift at FF; slack passes at SS, TT and FF in both modes |
 | Function of the final netlist | the bench passes on every netlist | 24 of 24 gate-level runs pass; the final netlist is equivalent to the synthesized netlist and to the RTL |
 | Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 (bench `+test=workload`) |
 | L2 hit to fetch redirect | at most 5 cycles | 4, also for the review cases R14 and R15 (bench `+test=l2_override`, `+test=review_loop`) |
@@ -38,13 +34,13 @@ concerned, and were given again by `make signoff` at 43b1786 (R09).
 | Outline | 1.25:1, 50% starting utilization | die 175.878 x 140.670 um (1.2503:1, the locked outline), sized at 50%; 55.8% of the core used on the final database |
 | Keep-out, pin edges, macro rows, corridor blockage | as planned | floorplan check passes on the final database |
 | Padding on flops and cells with five or more signal pins | one site each side | intact after routing (DFM report) |
-| SLVT share | at most 35% | 17.6% (8,252 of 46,934 cells) |
-| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | skew 53.2 ps, insertion 268.2 ps at SS (44.8 and 202.0 ps at TT, 40.2 and 166.1 ps at FF) |
-| Signal slew | Liberty limit, 320 ps | worst 266.3 ps at FF, 257.2 ps at SS |
-| Clock trunks on M6 and M7 | from the root through the cluster buffers | 58 of 99 trunk nets with jogs below M6 more than 0.5 um from a pin (open) |
+| SLVT share | at most 35% | 17.6% (8,246 of 46,934 cells) |
+| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | skew 62.4 ps, insertion 279.1 ps at SS (47.1 and 204.2 ps at TT, 38.8 and 163.9 ps at FF) |
+| Signal slew | Liberty limit, 320 ps | worst 273.7 ps at SS, 265.0 ps at FF |
+| Clock trunks on M6 and M7 | from the root through the cluster buffers | all 99 trunk nets on the rule (DFM report) |
 | Corridor free | as planned | DFM report passes |
 | Routing, DRC, LVS | clean | 0 router markers; routing, DRC (258 rules on 54 of 270 windows, no class of error beyond a stock block's) and LVS pass |
-| Static IR drop | 3% per rail | 1.68% on VSS, 0.87% on VDD (SRAM power an estimate) |
+| Static IR drop | 3% per rail | 1.67% on VSS, 0.87% on VDD (SRAM power an estimate) |
 | Power on the workload at TT | recorded | 42.4 mW (SRAMs at 2.0 mW each, an estimate) |
 | Scan shift through every chain | eight chains | passes on the final netlist, 1,173 or 1,174 flops a chain |
 | Four-state reset | no unknown control output | passes on the RTL, the synthesized and the final netlists |
@@ -81,8 +77,9 @@ Other targets:
 
 Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache
 folder. `NUM_CORES` sets the thread count (8 unless given). From an empty build folder at
-`NUM_CORES=12`, R08 took 2 h 58 min to the sign-off verdict, 72 minutes of it in detailed
-routing at a peak of 21 GB, and the sign-off run with the own checks took another 50 minutes.
+`NUM_CORES=12`, R12 took 1 h 26 min to the views, 38 minutes of it in detailed routing at a
+peak of 22 GB, and the sign-off run with the own checks took another 35 minutes (R08 took
+2 h 58 min and 50 minutes on a slower host).
 Placement and the tree gave the same database at 6, 8 and 12 threads. `make views` on an empty
 build folder runs every stage first.
 
@@ -96,7 +93,7 @@ build folder runs every stage first.
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | the project's own checks and reports |
 | `tests/cases/` | bad inputs that each own check must fail on, the ECO resize trial and the trunk keep-out trial |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits; a miss would be listed in `signoff/pending` |
 | `views/` | hand-off abstract, timing models and mode SDCs, generated by `make update-views` |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each |
@@ -106,17 +103,25 @@ build folder runs every stage first.
 - Outline: the locked freeze outline, fixed in the flow settings and held by the floorplan check.
 - Signal slew: global route ends with electrical repair against 224 ps, since extraction raised
   high-fanout nets up to 1.4 times over the estimate; the worst pin went from 358.3 ps (R07) to
-  266.3 ps at FF (R08).
+  266.3 ps at FF (R08), and is 273.7 ps at SS and 265.0 ps at FF in R12.
 - Hold buffers after the tree: the scan chains are stitched again by clock leaf, 2,315 buffers
   instead of 7,409 on the same tree, with eight balanced chains; the tree stage stops if the
   restitch changes the source of any functional pin (R07's fault).
 - Global-route setup repair no longer cycles for hours (capped at 60 moves a phase).
 - Worst setup and hold paths of each mode are kept in each closing run's record.
+- Clock trunks on M6 and M7: the route stage draws the trunk itself, with a via stack at each
+  pin, M6 branches and M7 spines, and holds it fixed while the router works (`flow/trunk.tcl`).
+  Held shapes on M2 and M3 grow across their tracks only, so that pins on the same track keep
+  their access. In R12 all 99 trunk nets meet the rule, where R08 had 58 off it, for 9 ps more
+  skew at SS (`runs/r12_release.rst`, with the earlier attempts in `runs/r08_release.rst` and
+  `runs/r10_clock_trunk.rst`).
 - `make signoff` from an empty build folder: R08 ran every stage to GDS, the views and the whole
   sign-off run in 2 h 58 min at twelve threads; the own checks ran in a second `make signoff` in
-  the same clone after a fault in the recipe was fixed, with no stage rebuilt.
-- Hand-off views: built from R08's database, committed under `views/`, and held equal to a new
-  build by sign-off; `--release` passes.
+  the same clone after a fault in the recipe was fixed, with no stage rebuilt. R12 ran every
+  stage from an empty build folder as `make views`, `make update-views` and `make signoff`,
+  since a new database changes the committed views that sign-off holds equal to a new build.
+- Hand-off views: built from R12's database, committed under `views/`, and held equal to a new
+  build by sign-off; `--release` passes. The new trunk changed only the three Liberty models.
 - ECO resize step: a larger cell on the routed database is legalized and its nets routed again
   incrementally; where that route stops on DRT-1231, the whole die is routed again from the
   guides that the database keeps (R09). On R07's database, where every incremental route stops
@@ -127,24 +132,12 @@ build folder runs every stage first.
 
 ## Open
 
-- Clock trunks (`signoff/pending` for release 1.0): 58 of 99 trunk nets of R08 run below M6
-  away from their pins, because the trunk's layer range binds the global router only. Since
-  4da5df0 the flow draws the trunk itself on M6 and M7, with a via stack at each pin, and holds it
-  fixed while the router works (`flow/trunk.tcl`). Run R10 (`runs/r10_clock_trunk.rst`), the route
-  onward from R08's global-route database, passed the DFM report with all 99 trunk nets on the
-  rule, but sign-off failed on the drawn shapes themselves: doubled V6 cuts where branches meet a
-  spine, corners closer than the kit's spacing, and one shared V5. With the fix of 3096bf4, run
-  R11's route kept two markers, one where a trunk shape grown for the router crowds a
-  neighbouring pin's wire, and the ECO stage's marker route then stopped on DRT-1231. Since
-  8400c46 the held shapes on M2 and M3 are grown across their tracks only (5 nm), so a pin on
-  the same track keeps its access while the adjacent tracks stay closed. No full route has run
-  with it yet.
 - The ECO stage's marker route, which routes again the nets at the first route's markers, runs
   in a session of its own since 7ea0758. Where it stops on DRT-1231, the stage routes the whole
   die again in another session from the database with those nets' wires removed, and then
   carries on. This was tried on R11's database, where the marker route stopped on DRT-1231
   at `tag_q[31]/SE` and the fallback started, with a stand-in for the whole-die route. The
-  fallback has not yet routed a real database to the end.
+  fallback has not yet routed a real database to the end, and R12's route left no marker.
 - During the resize step's fallback the stopped session holds about 20 GB while the whole-die
   route peaks at 23 GB, close to this machine's 47 GB in all.
 - CI time: `.ci/run` passes but is not within 20 minutes. With the same CI files it took
