@@ -215,6 +215,15 @@ The new database changed the three Liberty models, whose clock arcs follow the l
 (240.0 ps for the SS maximum clock-tree path). The abstract and both SDCs came out equal to
 release 1.0's.
 
+CI time
+-------
+
+On the same machine, with nothing else running, ``.ci/run`` passed in 987 s in a fresh clone of
+6fce550 with an empty HOME. Synthesis took 4.5 minutes beside the function sign-off (which
+ended after about 8 minutes), global placement 9.1 minutes and early sign-off with the
+floorplan check 1.4 minutes. The CI files are those that took 1,071 to 1,503 s on earlier
+hosts, so the figure reflects the faster host, not a cut.
+
 Not checked or still open
 -------------------------
 

@@ -8,15 +8,16 @@ a flat hard macro on ASAP7 for 800 MHz at SS (0.63 V, 100 C).
 
 ![Routed design (R12, release 1.1): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r12_routed.png)
 
-**Release 1.1, signed off.** Release 1.1 is the commit tagged `1.1`. Its database is run R12
-(RTL frozen at 70587a4, flow scripts of 7ea0758), built from a fresh clone with an empty build
-folder at twelve threads, and its record is `runs/r12_release.rst`. The sign-off command passes
-it, `SIGNOFF PASS` in the whole run with `--record` (28 groups) and in the `--release` run
-(29 groups), and every project check passes, the DFM hand-off report included. Both runs stood
-in a folder without the locked limits beside it and list the lock group as not applicable, so
-that group was run on its own in this checkout, where it passes. Release 1.0 (tag `1.0`, run
-R08) passed sign-off too but left the DFM report's clock-trunk rule open, which the trunk that
-the flow now draws on M6 and M7 closes. `signoff/pending` is empty and has been removed.
+**Release 1.1, signed off.** Release 1.1 is commit f3dc6f7, tagged `1.1`. Its database is run
+R12 (RTL frozen at 70587a4, flow scripts of 7ea0758), built from a fresh clone with an empty
+build folder at twelve threads, and its record is `runs/r12_release.rst`. The sign-off command
+passes it, `SIGNOFF PASS` in the whole run with `--record` (28 groups) and in the `--release`
+run (29 groups), and every project check passes, the DFM hand-off report included. Both runs
+stood in a folder without the locked limits beside it and list the lock group as not applicable,
+so that group was run on its own in this checkout, where it passes. Release 1.0 (commit 181fc6e,
+tag `1.0`, run R08) passed sign-off too but left the DFM report's clock-trunk rule open, which
+the trunk that the flow now draws on M6 and M7 closes. No item is pending, so `signoff/pending` has been
+removed.
 
 ## Targets and results
 
@@ -140,12 +141,12 @@ build folder runs every stage first.
   fallback has not yet routed a real database to the end, and R12's route left no marker.
 - During the resize step's fallback the stopped session holds about 20 GB while the whole-die
   route peaks at 23 GB, close to this machine's 47 GB in all.
-- CI time: `.ci/run` passes but is not within 20 minutes. With the same CI files it took
-  1,071 s (CI's own run of bdd99bb), 1,129 s and 1,252 s in fresh clones, 1,489 s in a fresh
-  clone of 4925b71 with nothing else running, 1,503 s in CI's own run of 68b6936, and
-  1,374 s in a fresh clone of 73a4ee6 with an empty HOME (R10's session). Placement
-  at fifteen threads made CI slower (R09). In R10's trials the time is in placement's
-  timing-driven rebuffering (314 s of a 9.5-minute placement) and in ABC (324 s of synthesis);
-  virtual timing-driven iterations and placement at one corner did not cut it, and placement
-  without timing-driven iterations left the placement stage's repair stalled at -416.6 ps. A cut
+- CI time: `.ci/run` passed in 987 s (16.5 minutes) in a fresh clone of 6fce550 with an empty
+  HOME, on the machine that built R12, where synthesis takes half as long as on earlier hosts.
+  With the same CI files it took 1,071 to 1,503 s on earlier hosts (CI's own runs of bdd99bb
+  and 68b6936, and fresh clones up to 73a4ee6), so the 20-minute aim holds only on the faster
+  host, and nothing was cut. In R10's trials the time is in placement's timing-driven
+  rebuffering (314 s of a 9.5-minute placement) and in ABC (324 s of synthesis); virtual
+  timing-driven iterations and placement at one corner did not cut it, and placement without
+  timing-driven iterations left the placement stage's repair stalled at -416.6 ps. A cut
   changes the design that `make signoff` builds, so it needs a closure run of its own.
