@@ -288,6 +288,16 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,360
      - 46,934
+   * - R13 ECO stage's whole-die fallback route alone on R12's route database, trunk held: 0 markers, DFM report clean
+     - 7ea0758
+     - ECO route
+     - -21.0 (before swaps)
+     - -280.6
+     - +7.2 (func at FF)
+     - 
+     - 0 router markers
+     - 13,360
+     - 46,934
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -136,9 +136,11 @@ build folder runs every stage first.
 - The ECO stage's marker route, which routes again the nets at the first route's markers, runs
   in a session of its own since 7ea0758. Where it stops on DRT-1231, the stage routes the whole
   die again in another session from the database with those nets' wires removed, and then
-  carries on. This was tried on R11's database, where the marker route stopped on DRT-1231
-  at `tag_q[31]/SE` and the fallback started, with a stand-in for the whole-die route. The
-  fallback has not yet routed a real database to the end, and R12's route left no marker.
+  carries on. The switch was tried on R11's database, where the marker route stopped on
+  DRT-1231 at `tag_q[31]/SE` and the fallback started, with a stand-in for the whole-die route.
+  The whole-die route itself, with the trunk held, routed R12's database to 0 markers in 35
+  minutes with the DFM report clean (R13, `runs/r13_eco_fallback_route.rst`). The two have not
+  yet run together on one database, since R12's route left no marker.
 - During the resize step's fallback the stopped session holds about 20 GB while the whole-die
   route peaks at 23 GB, close to this machine's 47 GB in all.
 - CI time: `.ci/run` passed in 987 s (16.5 minutes) in a fresh clone of 6fce550 with an empty
