@@ -14,10 +14,10 @@ build folder at twelve threads, and its record is `runs/r12_release.rst`. The si
 passes it, `SIGNOFF PASS` in the whole run with `--record` (28 groups) and in the `--release`
 run (29 groups), and every project check passes, the DFM hand-off report included. Both runs
 stood in a folder without the locked limits beside it and list the lock group as not applicable,
-so that group was run on its own in this checkout, where it passes. Release 1.0 (commit 181fc6e,
-tag `1.0`, run R08) passed sign-off too but left the DFM report's clock-trunk rule open, which
-the trunk that the flow now draws on M6 and M7 closes. No item is pending, so `signoff/pending` has been
-removed.
+so that group was run on its own in the project's working checkout, where it passes. Release 1.0
+(commit 181fc6e, tag `1.0`, run R08) passed sign-off too but left the DFM report's clock-trunk
+rule open, which the trunk that the flow now draws on M6 and M7 closes. No item is pending, so
+`signoff/pending` has been removed.
 
 ## Targets and results
 
@@ -147,7 +147,9 @@ build folder runs every stage first.
   HOME, on the machine that built R12, where synthesis takes half as long as on earlier hosts.
   With the same CI files it took 1,071 to 1,503 s on earlier hosts (CI's own runs of bdd99bb
   and 68b6936, and fresh clones up to 73a4ee6), so the 20-minute aim holds only on the faster
-  host, and nothing was cut. In R10's trials the time is in placement's timing-driven
+  host, and nothing was cut. On that machine global placement alone varied from 6.5 to 9.1
+  minutes between runs, and took 8.3 minutes at twelve threads, with the same database as at
+  CI's eleven. In R10's trials the time is in placement's timing-driven
   rebuffering (314 s of a 9.5-minute placement) and in ABC (324 s of synthesis); virtual
   timing-driven iterations and placement at one corner did not cut it, and placement without
   timing-driven iterations left the placement stage's repair stalled at -416.6 ps. A cut
