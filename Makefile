@@ -137,14 +137,19 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-fourstate check-fourstat
 	check-fourstate-bad check-scan-shift check-scan-shift-bad check-vt-share check-vt-share-bad \
 	check-clock-tree check-clock-tree-bad check-dfm check-dfm-bad check-views-bad
 
+# Release 1.2 is an ECO on release 1.1's final database, signed off by its own configuration
+# after release 1.1's, with the own checks run again on its database.
 .PHONY: signoff own-checks
-signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds views
+signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds views eco-final eco-views
 	status=0; \
 	signoff run signoff/kalonji_btb.toml --record --out $(SIGNOFF_OUT) | tee build/signoff.log || status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_ODB=$(FINAL_ODB) CTS_ODB=$(FINAL_ODB) \
 		SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS.spef \
 		SPEF_TYPICAL=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/TT.spef \
 		SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	signoff run signoff/kalonji_btb_l2_enable.toml --record --out $(ECO_SIGNOFF_OUT) | tee build/signoff_l2_enable.log \
+		|| status=$$?; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -220,3 +225,6 @@ check-views-bad: $(FLOW_DIR)/6_final.odb
 views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/kalonji_btb.gds \
 	$(VIEWS_DIR)/kalonji_btb.v $(VIEWS_DIR)/kalonji_btb.spef
 	@ls $(VIEWS_DIR)
+
+# Release 1.2 ECO
+include eco/l2_enable.mk

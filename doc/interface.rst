@@ -96,11 +96,12 @@ Ports
    * - ``upd_taken``
      - in
      - 1
-     - Branch outcome, or the new enable value for an enable packet.
+     - Branch outcome, or the new value of the selected setting for an enable packet.
    * - ``upd_type``
      - in
      - 2
-     - Branch type: 0 conditional, 1 jump, 2 call, 3 return.
+     - Branch type: 0 conditional, 1 jump, 2 call, 3 return. For an enable packet, the
+       setting (from release 1.2): 0 BTB enable, 1 L2 lookup enable, 2 and 3 none.
    * - ``upd_target``
      - in
      - 47
@@ -352,8 +353,8 @@ L2 lookups follow the loop per aligned pair of blocks. The loop keeps the pair o
 lookup and a read flag for each bank of that pair. For the block ``B`` of ``fetch_addr_q``
 the odd bank serves block ``B`` when ``B`` is odd, or block ``B+1`` when it is even, and the
 even bank serves ``B`` when it is even. A lookup can be issued in cycle t when the BTB is
-enabled, no sweep runs, the loop is running, no registered redirect is present, and the
-output buffer held at most one entry at the start of t. A bank that serves a block is then
+enabled, L2 lookups are on (from release 1.2), no sweep runs, the loop is running, no
+registered redirect is present, and the output buffer held at most one entry at the start of t. A bank that serves a block is then
 read when one of these holds:
 
 * no pair is kept, or the pair of ``B`` differs from the kept pair;
@@ -438,7 +439,8 @@ else the oldest entry, and makes it the youngest. Two inserts in one cycle are t
 first, and the second does not take the entry of the first. The choice is made on the queue as
 it stood at the start of the cycle, and an insert wins over a removal of the same entry in
 that cycle. An entry is removed when it moves into the L1, when an update or preload of its
-block is processed, and by invalidate-all. Queue matches stop while the BTB is disabled.
+block is processed, and by invalidate-all. Queue matches stop while the BTB is disabled or
+L2 lookups are off.
 
 L1 writes
 ---------
@@ -539,10 +541,22 @@ Configuration
    * - Packet
      - Effect at the end of the processing cycle c
    * - enable (op 1)
-     - The enable takes ``upd_taken``. All lookups in the L2 pipeline, including one issued
-       in that cycle, are dropped, so that no lookup started before the packet can override
-       after it. While disabled, predictions are sequential, no lookups are issued and the
+     - ``upd_type`` selects the setting, which takes ``upd_taken``: 0 the BTB enable, 1 the L2
+       lookup enable (from release 1.2). Selectors 2 and 3 change no setting. Every enable
+       packet, whatever its selector, drops all lookups in the L2 pipeline, including one
+       issued in that cycle, so that no lookup started before the packet can override after
+       it. While the BTB is disabled, predictions are sequential, no lookups are issued and the
        queue does not match, but updates and preloads still write.
+   * - enable, selector 1, ``upd_taken`` 0
+     - L2 lookups are turned off. While the BTB is enabled and lookups are off, the loop
+       predicts from the L1 exactly as before, but no lookup is issued, so there is no
+       override, refill or queue insert, and the queue does not match. Branch updates,
+       preloads, noted invalidations and the sweep write both levels as usual.
+   * - enable, selector 1, ``upd_taken`` 1
+     - L2 lookups are turned on, and the packet also does everything that invalidate-all does
+       (below), whether lookups were off or not. Updates made while lookups were off carry no
+       L2 way, so copies of one branch can build up in an L2 set, and the clear removes them
+       before any lookup can read them.
    * - invalidate-all (op 2)
      - The L1 (valid and LRU bits), the queue, the in-flight record, the allocation record, the
        noted invalidation and all lookups in the L2 pipeline (including one issued in that
@@ -560,7 +574,8 @@ Reset
 
 Reset is synchronous. In a cycle with ``rst_n`` low nothing is transferred on either channel
 and no redirect is taken, whatever ``pred_valid`` and ``upd_ready`` show in the first such
-cycle. From the next cycle both are low. After reset the BTB is enabled, the L1, queue, output
+cycle. From the next cycle both are low. After reset the BTB is enabled and L2 lookups are on,
+the L1, queue, output
 buffer and records are empty, the loop is not running, and the invalidate sweep runs for the
 first 256 cycles with ``rst_n`` high. A redirect in the first cycle after reset is taken, and
 the loop predicts sequentially until the sweep ends. ``upd_ready`` rises in the 257th cycle.
@@ -598,15 +613,19 @@ Requests that meet
    * - invalidate-all and any write
      - The clear wins.
    * - enable packet and a decision
-     - The decision of that cycle acts. Later decisions of lookups then in flight do not.
+     - The decision of that cycle acts. Later decisions of lookups then in flight do not. This
+       holds for every selector.
+   * - enable packet with selector 1 and ``upd_taken`` 1, and any write
+     - As for invalidate-all: the clear wins.
    * - noted invalidation and a packet
      - The packet goes first, and the invalidation waits for an empty input buffer.
 
 State
 -----
 
-The only software-visible setting is the enable. The table lists the state behind the
-ports, all of it cleared or swept as "Reset" says except where noted.
+The software-visible settings are the BTB enable and, from release 1.2, the L2 lookup enable.
+The table lists the state behind the ports, all of it cleared or swept as "Reset" says except
+where noted. Invalidate-all changes neither setting.
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +633,10 @@ ports, all of it cleared or swept as "Reset" says except where noted.
    * - State
      - Size
      - Reset
-   * - enable
+   * - BTB enable
+     - 1
+     - 1
+   * - L2 lookup enable (from release 1.2)
      - 1
      - 1
    * - ``fetch_addr_q``, running flag, next sequence number
