@@ -177,3 +177,72 @@ gives the state at the commit that the README names.
      - ``+test=review_loop``, with fetch held for zero to four cycles
      - fails on the old rule (no override within five cycles), passes at 70587a4 with
        an override four cycles after the miss
+
+Release 1.2 review
+------------------
+
+The release 1.2 change (the L2 lookup enable, built as an ECO on release 1.1) was reviewed the
+same way, from the requirements, the plan's release 1.2 section, the interface and the frozen
+RTL. Five faults could be shown, and the plan and the interface carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The new cells' incremental route stops on DRT-1231 at a net that the ECO did not
+       touch, as the resize trials on earlier databases did, and a fallback to a whole-die
+       route reroutes about 47,500 nets against a goal set from the touched nets and can move
+       several picoseconds of slack where release 1.1 has +7.0 ps.
+     - high
+     - On DRT-1231 the stopping pin's net loses its wires too and the incremental route runs
+       again in a new session, up to five times. The nets-rerouted goal allows five such nets.
+       A whole-die route is a failed attempt.
+     - ECO run record: nets rerouted, with each DRT-1231 and its net
+     - E1_RESULT
+   * - E2
+     - With lookups off, a taken branch that has left the L1 and the allocation record updates
+       with ``upd_meta`` clear and allocates a second L2 way. Trained down there, it resumes as
+       a stale copy with counter 2 in the lower way, which overrides, and the trained copy is
+       then invalidated. Copies build up to four in a set while lookups are off.
+     - medium
+     - A packet that sets the L2 lookup enable to 1 also does everything that invalidate-all
+       does.
+     - ``+test=config``: lookups off through L1 capacity misses of a taken branch, then on
+       again, with no duplicate and no stale override after it
+     - E2_RESULT
+   * - E3
+     - If ``enable_q`` still loads on every enable packet, a packet with selector 1 and value
+       0 also turns the BTB off, and a reserved selector changes the BTB enable. A completion
+       unit built for release 1.1 that leaves ``upd_type`` at 3 on an enable packet then leaves
+       the BTB on.
+     - medium
+     - ``enable_q`` loads only for selector 0, every enable packet still drops the lookups in
+       flight, and the interface and integration notes state that the BTB enable needs
+       ``upd_type`` 0.
+     - ``+test=config``: each selector with each value, with lookups in flight
+     - E3_RESULT
+   * - E4
+     - The new register joins a chain of 1,173 flops. If its scan links cross clock leaves,
+       they need hold buffers (R07 needed 657 for 942 such links), and a QN-to-SI link holds
+       no cell that a threshold swap can slow, while release 1.1's hold is +7.2 ps at FF on a
+       scan input.
+     - medium
+     - Hold buffers are allowed on the register's scan input and output, placed, padded and
+       counted in the goals. The register joins the chain beside a flop of its own leaf.
+     - ECO sign-off hold in both modes at FF, and the scan shift through every chain of the
+       ECO netlist
+     - E4_RESULT
+   * - E5
+     - A bench run of its own for the new setting would be the thirteenth, and the sign-off
+       command allows twelve.
+     - medium
+     - The new cases go into ``+test=config`` and the random mixes.
+     - the ECO configuration's bench, with twelve runs
+     - E5_RESULT

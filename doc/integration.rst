@@ -194,6 +194,14 @@ that block as ``upd_meta``, unchanged and whatever the branch's offset. A branch
 ``upd_meta`` names the wrong way writes that way anyway, which costs a duplicate that the block
 later removes, never a wrong prediction beyond a miss.
 
+From release 1.2 an enable packet (``upd_op`` 1) selects its setting with ``upd_type``: 0 sets
+the BTB enable, 1 sets the L2 lookup enable, and 2 and 3 change nothing. This is the one change
+at the ports. A completion unit written for release 1.1 that leaves ``upd_type`` at any other
+value than 0 on an enable packet must be changed, since the BTB enable then stays as it was.
+Every enable packet still drops the lookups in flight, and a packet that turns L2 lookups on
+also invalidates everything, with the 256-cycle sweep and ``upd_ready`` low, as invalidate-all
+does (Kalonji-BTB interface, "Configuration").
+
 Floorplan and routing
 ---------------------
 

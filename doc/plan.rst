@@ -352,3 +352,71 @@ ever match a decision (see "Predictor loop" in the interface), so the record was
 entries to three. The RTL is frozen again at 70587a4, the last commit that changed a file
 under ``rtl/``. A change to the RTL needs a reason from a report, a review or a failing test,
 and line and branch coverage of the bench is part of CI.
+
+Release 1.2: the L2 lookup enable
+---------------------------------
+
+Release 1.2 lets software run the front end on the L1 alone, for bring-up and to measure the
+L1 by itself, without losing the L1's predictions. An enable packet now selects its setting
+with ``upd_type``: 0 is the BTB enable as before, 1 is the new L2 lookup enable, and 2 and 3
+change nothing. While the L2 lookup enable is 0 the loop predicts from the L1 as before, but
+no lookup is issued and the queue does not match, so there is no override, refill or queue
+insert. Updates, preloads, noted invalidations and the sweep still write both levels. Setting
+it to 1 also does everything that invalidate-all does, because updates made while lookups are
+off carry no L2 way and can leave several copies of one branch in a set. The interface page
+gives the cycle-level rules, and the one change that completion sees at the ports is that an
+enable packet must now carry ``upd_type`` 0 to set the BTB enable.
+
+Release 1.1 is signed off, so the change is built as an ECO on its routed database, and the
+frozen RTL (70587a4) and flow scripts stay as they are, so that ``make`` still rebuilds release
+1.1. The RTL, model and bench changes are one patch (``eco/l2_enable.patch``) that make applies
+to a copy of the frozen sources under ``build/eco/l2_enable/src``. In the RTL the new register
+``l2_enable_q`` sits in the update unit beside ``enable_q``. The selector gates the load of both
+registers, the lookups-on term joins the invalidate-all clear, and one AND term each goes into
+the predictor's lookup-issue condition and the queue's match enable.
+
+On the database the same change is 11 cells, which ``eco/l2_enable.tcl`` adds by query from the
+registers and gates of release 1.1 that it joins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Joined to
+   * - ``l2_enable_q``
+     - one ``SDFHx1``, scan flop, on the clock leaf of ``enable_q``
+     - scan chain after ``enable_q``
+   * - next state of ``l2_enable_q``
+     - NAND3 selector decode, NOR2 load, inverter, OR2 hold, OA211 next state, inverter
+     - the head packet's decoded enable opcode, type and taken bits, processing, reset
+   * - selector term of ``enable_q``
+     - AND3 of the enable opcode with type 0
+     - the load NAND2 and hold AO21 of ``enable_q``
+   * - lookups-on clear
+     - OA21 into the invalidate decode
+     - the clear gate (OAI21) that feeds every unit
+   * - lookup issue
+     - NOR2 of both inverted enables
+     - the AND3 that forms the lookup condition
+   * - queue match
+     - OR2x4 of both inverted enables
+     - the compare gate of each of the 16 entries
+
+The register goes beside ``enable_q``, and each gate into the run of fill nearest the cells that
+it drives, with one site of fill left on each side, so that no existing cell moves and the DFM
+padding of every cell stays intact. The register joins chain 1, which holds 1,173 flops, between
+``enable_q`` and its scan successor, both on its own clock leaf, so the eight chains again hold
+1,173 or 1,174 flops. Only the nets whose pins change lose their wires (24, or 26 with the two
+hold buffers that the register's scan links may take), and the detailed router routes them with
+the clock trunk held as in the release flow. Where the router stops on DRT-1231 at a pin of a
+net that the ECO did not touch, that net loses its wires too and the route runs again in a new
+session (up to five times). A whole-die route is no part of the ECO, and one would count as a
+failed attempt. Threshold swaps and hold buffers on the touched paths are the only repair
+allowed.
+
+Sign-off of release 1.2 uses its own configuration (``signoff/kalonji_btb_l2_enable.toml``),
+which includes the same locked limits, points the design at the patched copy, takes the
+resynthesized patched RTL as the reference for equivalence, and holds the ECO database to
+release 1.1's ports, pins, pin order, outline and placement. Its goals on cells added, removed,
+moved and resized and on nets rerouted were set from this plan before the first ECO route.

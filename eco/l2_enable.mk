@@ -18,10 +18,16 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.stamp
 	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 
 # Synthesis of the patched RTL, the reference for equivalence
-# The frozen flow's synthesis runs with its own folder and the copy's file list.
-$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/design.json FORCE
+# The frozen flow's synthesis runs with its own folder and the copy's file list, and its stamp
+# decides whether anything is built.
+.PHONY: eco-synth
+eco-synth: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) \
-		RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" $@
+		RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" synth
+
+# The synthesis above reads this file again with FLOW_DIR in the ECO's folder, where the rules
+# below would stand in for the release flow's own.
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
 
 # ECO stage: new cells, placement, route of the changed nets, then the final database
 ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/flow ECO_SCRIPTS=$(CURDIR)/eco \
@@ -50,10 +56,9 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def $(ECO_FLOW)/klayout.lyt
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_FLOW)/logs/gds.log
 	@if grep -q '^\[ERROR\]\|^ERROR' $(ECO_FLOW)/logs/gds.log; then echo "gds: the merge reported errors"; exit 1; fi
 
-.PHONY: eco-source eco-synth eco-final
+.PHONY: eco-source eco-final
 eco-source: $(ECO_SRC)/design.json
-eco-synth: $(ECO_FLOW)/1_synth.v
-eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/1_synth.v
+eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.gds eco-synth
 
 # Hand-off views of release 1.2, built from the ECO database by the release flow's views script
 ECO_VIEWS_DIR := $(ECO_DIR)/views
@@ -105,7 +110,7 @@ ECO_CHECK_ARGS := CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_ODB=$(ECO_FLOW)/6_final.odb
 	CTS_ODB=$(ECO_FLOW)/6_final.odb
 
 .PHONY: eco-own-checks eco-check-fourstate
-eco-check-fourstate: $(ECO_SRC)/design.json $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.odb
+eco-check-fourstate: eco-synth $(ECO_FLOW)/6_final.odb
 	status=0; \
 	scripts/fourstate.sh --rtl-root $(ECO_SRC) --work $(ECO_CHECKS_DIR)/fourstate/rtl || status=1; \
 	scripts/fourstate.sh --rtl-root $(ECO_SRC) --work $(ECO_CHECKS_DIR)/fourstate/synth $(ECO_FLOW)/1_synth.v || status=1; \
@@ -122,3 +127,5 @@ eco-own-checks: $(ECO_FLOW)/6_final.odb
 		SPEF_FAST=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory eco-check-fourstate || status=1; \
 	exit $$status
+
+endif

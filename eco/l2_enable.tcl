@@ -171,6 +171,7 @@ proc add_cell {name master connections} {
     return $inst
 }
 
+# Nets and cells never share a name, since a SPEF reader takes NAME:N for a pin of cell NAME.
 proc add_net {name} { return [odb::dbNet_create [ord::get_db_block] $name] }
 
 # L2 lookup enable register, on the BTB enable's scan enable; its clock leaf is chosen once placed
@@ -193,9 +194,9 @@ set l2_load [add_net eco_l2_load]
 set l2_load_n [add_net eco_l2_load_n]
 set l2_keep [add_net eco_l2_keep]
 set l2_next_n [add_net eco_l2_next_n]
-add_cell eco_l2_load NOR2x1_ASAP7_75t_L [dict create A $sets_lookup_n B $process_n Y $l2_load]
+add_cell eco_l2_load_gate NOR2x1_ASAP7_75t_L [dict create A $sets_lookup_n B $process_n Y $l2_load]
 add_cell eco_l2_load_inverse INVx1_ASAP7_75t_L [dict create A $l2_load Y $l2_load_n]
-add_cell eco_l2_keep OR2x2_ASAP7_75t_L [dict create A $l2_load B $l2_enable_n Y $l2_keep]
+add_cell eco_l2_keep_gate OR2x2_ASAP7_75t_L [dict create A $l2_load B $l2_enable_n Y $l2_keep]
 add_cell eco_l2_next OA211x2_ASAP7_75t_L [dict create A1 $taken_n A2 $l2_load_n B $l2_keep C $reset_n Y $l2_next_n]
 add_cell eco_l2_next_inverse INVx1_ASAP7_75t_L [dict create A $l2_next_n Y $l2_enable_d]
 
@@ -218,7 +219,6 @@ attach [$l2_flop findITerm SI] $enable_n
 attach $scan_next_pin $l2_enable_n
 puts "Scan: [$l2_flop getName] between [$enable_flop getName] and [[$scan_next_pin getInst] getName]"
 
-global_connect
 puts "New cells: [llength $new_cells]"
 
 # Placement
@@ -254,8 +254,9 @@ proc fill_runs {row} {
     return $runs
 }
 
+set removed_fill {}
 proc place_in_fill {inst x_target y_target} {
-    global rows site_width row_height
+    global rows site_width row_height removed_fill
     set width [[$inst getMaster] getWidth]
     set best {}
     dict for {y row} $rows {
@@ -281,6 +282,7 @@ proc place_in_fill {inst x_target y_target} {
     foreach item [dict get $rows $y cells] {
         lassign $item x1 x2 kind other
         if {$kind eq "fill" && $x1 < $x + $width && $x2 > $x} {
+            lappend removed_fill [$other getName]
             odb::dbInst_destroy $other
         } else {
             lappend kept $item
@@ -363,18 +365,18 @@ foreach iterm $scan_pins {
     puts [format "Scan link hold at %s: %.1f ps" $name $slack]
     if {$slack >= $hold_margin} continue
     set source [$iterm getNet]
-    set delayed [add_net "eco_l2_scan_hold_[llength $new_cells]"]
+    set delayed [add_net "eco_l2_scan_delayed_[llength $new_cells]"]
     set buffer [add_cell "eco_l2_scan_hold_[llength $new_cells]" BUFx2_ASAP7_75t_R [dict create A $source Y $delayed]]
     attach $iterm $delayed
     set box [[$iterm getInst] getBBox]
     place_in_fill $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-global_connect
-require_supply_pins
 
 # Fill back in the gaps
 filler_placement -prefix ECO_FILL_ {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
+global_connect
+require_supply_pins
 
 # Global route of the changed nets
 # Only nets whose pins changed lose their wires; every other wire stays as routed in release 1.1.
@@ -386,6 +388,10 @@ puts "Nets to route: [dict size $touched]"
 set report [open $eco_dir/reports/touched_nets.txt w]
 puts $report [join [lsort [dict keys $touched]] "\n"]
 close $report
+set report [open $eco_dir/reports/removed_fill.txt w]
+puts $report [join [lsort $removed_fill] "\n"]
+close $report
+puts "Fill cells removed: [llength $removed_fill]"
 set report [open $eco_dir/reports/new_cells.txt w]
 foreach inst $new_cells {
     set box [$inst getBBox]
