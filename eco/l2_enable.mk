@@ -128,4 +128,10 @@ eco-own-checks: $(ECO_FLOW)/6_final.odb
 	$(MAKE) --no-print-directory eco-check-fourstate || status=1; \
 	exit $$status
 
+# Picture of the changed area
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/6_final.odb
+	QT_QPA_PLATFORM=offscreen ECO_DIR=$(ECO_FLOW) $(OPENROAD) -gui -no_init -no_splash eco/l2_enable_image.tcl \
+		2>&1 | tee $(ECO_FLOW)/logs/image.log
+
 endif

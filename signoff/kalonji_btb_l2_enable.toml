@@ -32,25 +32,11 @@ reason = "scan chains are stitched by placement after synthesis; the RTL ties sc
 workload = "test=workload"
 
 # The ECO starts from release 1.1's final database as make rebuilds it, and keeps the ports, pins,
-# outline and every placed cell. Fill under the new cells is the only start cell removed.
+# outline and every placed cell. The fill under the new cells is removed and its gaps filled again,
+# which the placement rule does not count.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The fill cells under the new cells, listed by the ECO stage in reports/removed_fill.txt
-except = [
-    "FILLER_120_1263", "FILLER_120_1265", "FILLER_120_1267", "FILLER_120_1269", "FILLER_120_1271",
-    "FILLER_120_1273", "FILLER_120_1275", "FILLER_120_1277", "FILLER_120_1279", "FILLER_120_1281",
-    "FILLER_120_1283", "FILLER_120_1285", "FILLER_120_1287", "FILLER_120_1289", "FILLER_120_1291",
-    "FILLER_120_1293", "FILLER_120_1295", "FILLER_121_1281", "FILLER_121_1283", "FILLER_121_1285",
-    "FILLER_121_1287", "FILLER_121_1289", "FILLER_121_1291", "FILLER_121_1293", "FILLER_121_1295",
-    "FILLER_121_1297", "FILLER_121_1299", "FILLER_121_1301", "FILLER_121_1303", "FILLER_121_1305",
-    "FILLER_125_1257", "FILLER_125_1259", "FILLER_125_1261", "FILLER_125_1263", "FILLER_125_1265",
-    "FILLER_125_1267", "FILLER_126_1259", "FILLER_126_1261", "FILLER_126_1263", "FILLER_126_1265",
-    "FILLER_128_1275", "FILLER_128_1277", "FILLER_128_1279", "FILLER_205_1292", "FILLER_205_1294",
-    "FILLER_205_1296", "FILLER_205_1298", "FILLER_205_1300", "FILLER_252_1178", "FILLER_252_1180",
-    "FILLER_252_1182",
-]
-reason = "fill under the ECO's new cells is removed, and the gaps left beside them are filled again"
 
 # Goals of the ECO, from its plan: 11 new cells (the register and ten gates) and at most two hold
 # buffers on the register's scan links; fill removed under them, at most one filler a site of the
