@@ -205,7 +205,7 @@ RTL. Five faults could be shown, and the plan and the interface carry each fix.
        again in a new session, up to five times. The nets-rerouted goal allows five such nets.
        A whole-die route is a failed attempt.
      - ECO run record: nets rerouted, with each DRT-1231 and its net
-     - E1_RESULT
+     - passes in R14: one stop at ``net11198``, then 0 markers; 28 nets rerouted against a goal of 51
    * - E2
      - With lookups off, a taken branch that has left the L1 and the allocation record updates
        with ``upd_meta`` clear and allocates a second L2 way. Trained down there, it resumes as
@@ -216,7 +216,7 @@ RTL. Five faults could be shown, and the plan and the interface carry each fix.
        does.
      - ``+test=config``: lookups off through L1 capacity misses of a taken branch, then on
        again, with no duplicate and no stale override after it
-     - E2_RESULT
+     - passes on the patched bench; fails on a copy whose lookups-on packet does not clear
    * - E3
      - If ``enable_q`` still loads on every enable packet, a packet with selector 1 and value
        0 also turns the BTB off, and a reserved selector changes the BTB enable. A completion
@@ -227,7 +227,7 @@ RTL. Five faults could be shown, and the plan and the interface carry each fix.
        flight, and the interface and integration notes state that the BTB enable needs
        ``upd_type`` 0.
      - ``+test=config``: each selector with each value, with lookups in flight
-     - E3_RESULT
+     - passes on the patched bench; fails on a copy that ignores the selector
    * - E4
      - The new register joins a chain of 1,173 flops. If its scan links cross clock leaves,
        they need hold buffers (R07 needed 657 for 942 such links), and a QN-to-SI link holds
@@ -238,11 +238,11 @@ RTL. Five faults could be shown, and the plan and the interface carry each fix.
        counted in the goals. The register joins the chain beside a flop of its own leaf.
      - ECO sign-off hold in both modes at FF, and the scan shift through every chain of the
        ECO netlist
-     - E4_RESULT
+     - passes in R14: hold +7.2 ps at FF in both modes, no hold buffer, scan shift passes with chain 1 at 1,174 flops
    * - E5
      - A bench run of its own for the new setting would be the thirteenth, and the sign-off
        command allows twelve.
      - medium
      - The new cases go into ``+test=config`` and the random mixes.
      - the ECO configuration's bench, with twelve runs
-     - E5_RESULT
+     - twelve runs, all passing

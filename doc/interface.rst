@@ -554,7 +554,7 @@ Configuration
        preloads, noted invalidations and the sweep write both levels as usual.
    * - enable, selector 1, ``upd_taken`` 1
      - L2 lookups are turned on, and the packet also does everything that invalidate-all does
-       (below), whether lookups were off or not. Updates made while lookups were off carry no
+       (below), whether lookups were off or not and also while the BTB is disabled. Updates made while lookups were off carry no
        L2 way, so copies of one branch can build up in an L2 set, and the clear removes them
        before any lookup can read them.
    * - invalidate-all (op 2)

@@ -298,6 +298,16 @@ estimate. Each run has a short record beside this page.
      - 0 router markers
      - 13,360
      - 46,934
+   * - R14 release 1.2: the L2 lookup enable as an ECO on R12's final database, 11 cells, 28 nets rerouted (one DRT-1231 stop, then 0 markers), SIGNOFF PASS of ``kalonji_btb_l2_enable``
+     - 1133ad8
+     - sign-off run
+     - +6.9
+     - 0
+     - +7.2 (func and shift at FF)
+     - 
+     - 0
+     - 13,361
+     - 46,945
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with
