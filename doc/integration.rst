@@ -9,7 +9,13 @@ core.
 
 Figures on this page come from run R12, the database of release 1.1 (flow scripts of
 7ea0758), unless another run is named. Sign-off passes that database, and its DFM hand-off
-report is clean.
+report is clean. Release 1.2 (run R14) adds the L2 lookup enable as an ECO of 11 cells on that
+database. Its timing, clock, power and IR figures are R12's within 0.4 ps of slack, its ports,
+pins and abstract are unchanged, and its views are built by ``make eco-views`` from
+``build/eco/l2_enable/flow/6_final.odb`` and committed under ``views/l2_enable/`` by
+``make update-eco-views``. The timing models differ from release 1.1's in the last digits, and
+the shift-mode SDC refers its port delays to another register, since the new register moved the
+block's mean clock arrival.
 
 Views
 -----

@@ -7,6 +7,43 @@ again, and needed no repair. Sign-off of ``kalonji_btb_l2_enable`` passes every 
 equivalence with the resynthesized patched RTL included, and every project check passes on the
 ECO database. Its database is release 1.2.
 
+The release run
+---------------
+
+The ECO was first built and signed off in the project's working build folder, where the first
+sign-off run failed only its frozen rule: its exception list named the 51 fillers that the ECO
+removes, and the rule does not count fill, so every name matched no change. Without the list
+the rule passes. The release run then used a fresh clone beside the project checkout, so that
+the lock group ran in the same runs, with an empty build folder and eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Wall time
+     - Result
+   * - ``make views`` (release 1.1 from an empty build folder)
+     - 344750b
+     - 1 h 32 min
+     - the same DEF as R12, byte for byte
+   * - ``make signoff`` after updating the clone
+     - 1133ad8
+     - 59 min
+     - SIGNOFF PASS of ``kalonji_btb`` (29 groups) and ``kalonji_btb_l2_enable`` (30 groups),
+       every own check passing on both databases
+   * - ``signoff run ... --release``, one configuration after the other
+     - 1133ad8
+     - 12 and 9 min
+     - SIGNOFF PASS of ``kalonji_btb`` (30 groups), SIGNOFF PASS of ``kalonji_btb_l2_enable`` (31 groups)
+
+Between the two make runs only ECO files, the sign-off configuration of release 1.2, its views
+and documents changed, so ``make signoff`` rebuilt no stage of release 1.1. Its ECO stage took 16
+minutes and gave the same DEF as the working build's. The machine also ran a CI check of 1133ad8
+in another fresh clone with an empty HOME (passed in 588 s) during the ECO stage, and the first
+``--release`` runs, started beside ``make signoff``, loaded it to 34 on 15 cores and were
+stopped and run again after it.
+
 The logic change
 ----------------
 

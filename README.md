@@ -16,11 +16,15 @@ of 7ea0758) and `make` still rebuilds it. The change is a patch of the RTL, mode
 (`eco/l2_enable.tcl`) that adds 11 cells to release 1.1's routed database and routes only the
 nets that they touch. The ECO database is run R14 (`runs/r14_eco_l2_enable.rst`), and its sign-off
 configuration is `signoff/kalonji_btb_l2_enable.toml`, with the same locked limits, a `[frozen]`
-table on release 1.1's database and its own goals. Sign-off of R14, built in the working build folder from release
-1.1's database, gives SIGNOFF PASS at every check but the frozen rule, whose only fault was an
-exception list that named the fill under the new cells; without it the rule passes (11 cells
-added, 28 nets rerouted). The release run of `make signoff` from a fresh clone has not ended
-yet, so release 1.2 is not tagged and not yet signed off.
+table on release 1.1's database and its own goals. R14 was built in a fresh clone beside the project
+checkout, from an empty build folder at eight threads (release 1.1's stages by `make views` at
+344750b, whose release 1.1 files are those of 1133ad8, then `make signoff` at 1133ad8), and both sign-off
+configurations give SIGNOFF PASS there: `kalonji_btb` (release 1.1, rebuilt with the same DEF as
+R12) and `kalonji_btb_l2_enable` (release 1.2), each in the whole run with `--record` and in the
+`--release` run, with the lock group run in the same runs. Every project check passes on both
+final databases, and the DFM hand-off report is clean on both.
+Release 1.2 is commit 1133ad8, tagged `1.2`, the commit that the release clone built; later
+commits change documents only.
 
 **Release 1.1, the base.** Release 1.1 is commit f3dc6f7, tagged `1.1`, run R12
 (`runs/r12_release.rst`), signed off with `SIGNOFF PASS` and every project check passing.
@@ -30,7 +34,7 @@ clock-trunk rule open. No item is pending, so there is no `signoff/pending`.
 ## Targets and results
 
 All results are from run R14, the ECO database of release 1.2 (flow scripts of 7ea0758, ECO
-scripts of 1133ad8), on sign-off's extraction where timing is concerned. Release 1.1 (R12)
+scripts of 1133ad8, built in the release clone), on sign-off's extraction where timing is concerned. Release 1.1 (R12)
 gives the same figures within 0.4 ps of slack, one flop and eleven cells (`runs/r14_eco_l2_enable.rst`).
 
 | Target | Specification | Result |
@@ -99,7 +103,11 @@ Each stage reruns when the content of its inputs changes. `build/` may be a link
 folder. `NUM_CORES` sets the thread count (8 unless given). From an empty build folder at
 `NUM_CORES=12`, R12 took 1 h 26 min to the views, 38 minutes of it in detailed routing at a
 peak of 22 GB, and the sign-off run with the own checks took another 35 minutes (R08 took
-2 h 58 min and 50 minutes on a slower host).
+2 h 58 min and 50 minutes on a slower host). R14's release clone at `NUM_CORES=8` took
+1 h 32 min for release 1.1's `make views` and then 59 minutes for `make signoff`, which built
+the ECO (16 minutes for the ECO stage with its two route attempts, peak 19.4 GB), the patched
+synthesis and the views of release 1.2, and ran both sign-off configurations and every own check;
+other work ran on the machine beside it.
 Placement and the tree gave the same database at 6, 8 and 12 threads. `make views` on an empty
 build folder runs every stage first.
 
@@ -135,6 +143,9 @@ build folder runs every stage first.
   database, equivalence with the resynthesized patched RTL and the frozen rule included, and every
   own check passes on it (floorplan and scan, scan shift, four-state reset on the patched RTL and
   both netlists, SLVT share, clock tree, DFM report).
+- Release run of both releases from a fresh clone: `make signoff` and both `--release` runs give
+  SIGNOFF PASS for `kalonji_btb` and `kalonji_btb_l2_enable`, with the lock group in the same runs
+  (it was not applicable in release 1.1's runs), and every own check passes on both databases.
 - Outline: the locked freeze outline, fixed in the flow settings and held by the floorplan check.
 - Signal slew: global route ends with electrical repair against 224 ps, since extraction raised
   high-fanout nets up to 1.4 times over the estimate; the worst pin went from 358.3 ps (R07) to
