@@ -195,8 +195,11 @@ build folder runs every stage first.
   yet run together on one database, since R12's route left no marker.
 - During the resize step's fallback the stopped session holds about 20 GB while the whole-die
   route peaks at 23 GB, close to this machine's 47 GB in all.
-- CI time: `.ci/run` passed in 966 s (16.1 minutes) in a fresh clone of e05ae75 and in 987 s
-  in one of 6fce550, each with an empty HOME, on the machine that built R12, where synthesis takes half as long as on earlier hosts.
+- CI time: `.ci/run`, which now also runs release 1.2's function checks (3 minutes at four
+  threads, after release 1.1's), passed in 588 s in a fresh clone of 1133ad8 with an empty HOME,
+  with the release clone's ECO stage running beside it. Before release 1.2 it passed in 966 s
+  (16.1 minutes) in a fresh clone of e05ae75 and in 987 s in one of 6fce550, each with an empty
+  HOME, on the machine that built R12, where synthesis takes half as long as on earlier hosts.
   With the same CI files it took 1,071 to 1,503 s on earlier hosts (CI's own runs of bdd99bb
   and 68b6936, and fresh clones up to 73a4ee6), so the 20-minute aim holds only on the faster
   host, and nothing was cut. On that machine global placement alone varied from 6.5 to 9.1
