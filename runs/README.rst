@@ -298,6 +298,26 @@ estimate. Each run has a short record beside this page.
      - 0 router markers
      - 13,360
      - 46,934
+   * - R14 trial in a scratch folder: ECO stage and sign-off's logic checks; two new cells shared their names with new nets (``eco_l2_load``, ``eco_l2_keep``), so Yosys could not read the final netlist and the SPEF left two nets unannotated
+     - 344750b
+     - ECO final database, then sign-off's logic group (failed to run)
+     - +6.9 (own extraction)
+     - 0
+     - +7.2 (func at FF)
+     - 
+     - 0 router markers
+     - 13,361
+     - 46,945
+   * - R14 in the working build: sign-off of ``kalonji_btb_l2_enable`` failed only its frozen rule, on an exception list of the 51 removed fillers that the rule does not count
+     - 3fa2f14
+     - sign-off run
+     - +6.9
+     - 0
+     - +7.2 (func and shift at FF)
+     - 
+     - 0
+     - 13,361
+     - 46,945
    * - R14 release 1.2: the L2 lookup enable as an ECO on R12's final database, 11 cells, 28 nets rerouted (one DRT-1231 stop, then 0 markers), SIGNOFF PASS of ``kalonji_btb_l2_enable``
      - 1133ad8
      - sign-off run

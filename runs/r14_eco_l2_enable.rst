@@ -7,6 +7,22 @@ again, and needed no repair. Sign-off of ``kalonji_btb_l2_enable`` passes every 
 equivalence with the resynthesized patched RTL included, and every project check passes on the
 ECO database. Its database is release 1.2.
 
+Failed attempts
+---------------
+
+The first trial of the stage, in a scratch folder at 344750b, named two new cells like two new
+nets (``eco_l2_load`` and ``eco_l2_keep``). Its route and timing were those above, but the SPEF
+reader took ``eco_l2_load:6`` for a pin of the cell and left both nets unannotated
+(``STA-1652 ... pin eco_l2_load:6 not found``), and sign-off's Yosys stopped on the netlist
+(``Cannot add cell `\eco_l2_keep' because a signal with the same name was already created``).
+The cells were renamed (``eco_l2_load_gate``, ``eco_l2_keep_gate``), and the stage names no cell
+like a net. The same trial also showed that the fill needs its supply pins connected after it is
+put back, which the stage now does.
+
+The frozen goals were committed at 344750b while that trial's first route was running, after its
+placement had shown the 11 cells and 51 removed fillers and before any route or sign-off result.
+They were not changed afterwards.
+
 The release run
 ---------------
 
