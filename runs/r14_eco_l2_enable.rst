@@ -240,6 +240,31 @@ failed on each:
    * - the queue ignores the BTB enable
      - config, random 2
 
+Worst paths in the release clone's sign-off of ``kalonji_btb_l2_enable``, setup in func at SS
+(``timing/func/SS/setup.rpt``, shortened) and hold at FF (``timing/func/FF/hold.rpt``, the same
+path in shift):
+
+.. code-block:: text
+
+   Startpoint: u_decide.decision_pair[3]$_DFF_P_
+   Endpoint: u_l1.g_way[1].g_set[1].u_gate.u_icg_copy12
+        0.0771    0.3203 ^ u_decide.decision_pair[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        0.0516    0.4405 v place7172/Y (BUFx5_ASAP7_75t_L)
+        0.1291    0.7135 v _66313_/Y (OA222x2_ASAP7_75t_R)
+        0.0405    1.2971 ^ wire8565/Y (BUFx16f_ASAP7_75t_SL)
+        0.0212    1.3183 ^ u_l1.g_way[1].g_set[1].u_gate.u_icg_copy12/ENA (ICGx5_ASAP7_75t_L)
+                  1.3252   data required time
+                  0.0069   slack (MET)
+
+   Startpoint: u_decide.g_step[2].valid_q[0]$_SDFF_PP0_
+   Endpoint: u_queue.g_entry[14].block_q[30]$_DFFE_PP_
+        0.0307    0.1685 v u_decide.g_step[2].valid_q[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+        0.0001    0.1686 v u_queue.g_entry[14].block_q[30]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                  0.1614   data required time
+                  0.0072   slack (MET)
+
+Neither path passes through a new cell; both are R12's worst paths.
+
 What was not checked
 --------------------
 
