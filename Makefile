@@ -19,6 +19,12 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 endif
 FUNC_SDC := $(CURDIR)/constraints/func.sdc
 
+# Speed grade
+# The flow closes the 850 MHz grade (1,176 ps), and the 800 MHz grade signs off the same layout.
+# func.sdc reads the grade from the environment, in the flow, the own checks and sign-off alike.
+export SPEED_GRADE ?= 850
+CLOCK_PERIOD_PS := $(if $(filter 850,$(SPEED_GRADE)),1176,$(if $(filter 800,$(SPEED_GRADE)),1250,$(error SPEED_GRADE must be 800 or 850)))
+
 # Synthesis settings for the ORFS make flow
 # DONT_USE_CELLS goes on the command line, since the platform overwrites it; DFFHQx4 has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -26,7 +32,8 @@ ORFS_WORK := $(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/kalonji_btb/base
 ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
-	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	ABC_CLOCK_PERIOD_IN_PS=$(CLOCK_PERIOD_PS)
 
 # Stage runner
 FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/flow FLOW_DIR=$(FLOW_DIR) \
@@ -51,9 +58,9 @@ FORCE:
 STAGE_COMMON := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl
 
 # Synthesis
-# Synthesis reads only the clock period from the SDC.
+# Synthesis takes only the clock period of the grade.
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(SYNTH_DONT_USE) $(shell grep -h create_clock $(FUNC_SDC)))
+	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
 	@if [ -z "$(RTL_FILES)" ]; then echo "no RTL: neither design.json nor rtl/*.sv"; exit 1; fi
@@ -79,14 +86,14 @@ $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.stamp
 
 # Global placement and scan stitching
 $(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/2_pdn.odb FORCE
-	$(call stamp,$< flow/global_place.tcl flow/scan_stitch.tcl flow/scan_chain.tcl flow/dfm.tcl flow/guards.tcl $(FUNC_SDC) $(STAGE_COMMON))
+	$(call stamp,$< flow/global_place.tcl flow/scan_stitch.tcl flow/scan_chain.tcl flow/dfm.tcl flow/guards.tcl $(FUNC_SDC) $(STAGE_COMMON),grade $(SPEED_GRADE))
 
 $(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/global_place.stamp
 	$(call run_stage,global_place)
 
 # Repair and detailed placement
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/3_global_place.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/dfm.tcl flow/guards.tcl $(FUNC_SDC) $(STAGE_COMMON))
+	$(call stamp,$< flow/place.tcl flow/dfm.tcl flow/guards.tcl $(FUNC_SDC) $(STAGE_COMMON),grade $(SPEED_GRADE))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,place)
@@ -132,34 +139,37 @@ include scripts/checks.mk
 # The command runs first and its parasitics then feed the own clock check; every own check runs
 # even when an earlier one fails, and the target fails if any did. The recipe's shell stops at
 # the first failing command, so each status is caught with ||.
-SIGNOFF_OUT := build/signoff/kalonji_btb
+SIGNOFF_OUT := build/signoff/kalonji_btb_850
+SIGNOFF_OUT_800 := build/signoff/kalonji_btb
 OWN_CHECKS := check-floorplan check-floorplan-bad check-fourstate check-fourstate-synth check-fourstate-final \
 	check-fourstate-bad check-scan-shift check-scan-shift-bad check-vt-share check-vt-share-bad \
-	check-clock-tree check-clock-tree-bad check-dfm check-dfm-bad check-views-bad
+	check-clock-tree check-clock-tree-bad check-dfm check-dfm-bad check-views-bad \
+	check-abstract check-abstract-bad
 
-# Release 1.2 is an ECO on release 1.1's final database, signed off by its own configuration
-# after release 1.1's, with the own checks run again on its database.
+# Both grades sign off the one final database: 850 MHz first, whose parasitics feed the own clock
+# check, then 800 MHz.
 .PHONY: signoff own-checks
-signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds views eco-final eco-views
+signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds views
 	status=0; \
-	signoff run signoff/kalonji_btb.toml --record --out $(SIGNOFF_OUT) | tee build/signoff.log || status=$$?; \
+	signoff run signoff/kalonji_btb_850.toml --record --out $(SIGNOFF_OUT) | tee build/signoff_850.log || status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_ODB=$(FINAL_ODB) CTS_ODB=$(FINAL_ODB) \
 		SPEF_SLOW=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS.spef \
 		SPEF_TYPICAL=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/TT.spef \
 		SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
-	signoff run signoff/kalonji_btb_l2_enable.toml --record --out $(ECO_SIGNOFF_OUT) | tee build/signoff_l2_enable.log \
-		|| status=$$?; \
-	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	signoff run signoff/kalonji_btb.toml --record --out $(SIGNOFF_OUT_800) | tee build/signoff.log || status=$$?; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
 # Hand-off views
-# Each session loads one corner's libraries; the mode SDCs are written at the slow corner.
+# One layout, netlist, abstract and SPEF; a timing model per corner and a functional SDC for each
+# grade, named kalonji_btb (800 MHz) and kalonji_btb_850. Each session loads one corner's libraries
+# and one grade's constraints; the mode SDCs are written at the slow corner.
 VIEWS_DIR := $(CURDIR)/build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
-VIEW_MODES := func shift
+VIEW_GRADES := 800 850
+view_name = $(if $(filter 850,$(1)),kalonji_btb_850,kalonji_btb)
 VIEWS_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_WORK) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl
 
 # The views leave out the port driver, which write_timing_model would count into every arc.
@@ -171,18 +181,34 @@ $(VIEWS_WORK)/views_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-# Timing models, and the netlist and abstract with the SS model
-$(VIEWS_WORK)/kalonji_btb_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/views_lef.tcl flow/dfm.tcl $(VIEWS_WORK)/views_func.sdc
+VIEW_INPUTS := $(FLOW_DIR)/6_final.odb flow/views.tcl flow/views_lef.tcl flow/dfm.tcl $(VIEWS_WORK)/views_func.sdc
+
+# Timing models of each grade, and the netlist and abstract with the 800 MHz SS model
+# make picks the rule with the shorter stem, so the 850 MHz names take the first rule.
+$(VIEWS_WORK)/kalonji_btb_850_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_WORK)/logs
-	VIEWS_SDC=$(VIEWS_WORK)/views_func.sdc VIEW_CORNER=$* $(VIEWS_RUN) 2>&1 | tee $(VIEWS_WORK)/logs/views_$*.log
+	SPEED_GRADE=850 VIEW_NAME=kalonji_btb_850 VIEWS_SDC=$(VIEWS_WORK)/views_func.sdc VIEW_CORNER=$* $(VIEWS_RUN) \
+		2>&1 | tee $(VIEWS_WORK)/logs/views_850_$*.log
+
+$(VIEWS_WORK)/kalonji_btb_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_WORK)/logs
+	SPEED_GRADE=800 VIEW_NAME=kalonji_btb VIEWS_SDC=$(VIEWS_WORK)/views_func.sdc VIEW_CORNER=$* $(VIEWS_RUN) \
+		2>&1 | tee $(VIEWS_WORK)/logs/views_800_$*.log
 
 $(VIEWS_WORK)/kalonji_btb.lef $(VIEWS_WORK)/kalonji_btb.v: $(VIEWS_WORK)/kalonji_btb_SS.lib
 	@test -f $@ || { echo "$(notdir $@) is missing: remove $< and run make views again"; exit 1; }
 
-# Mode constraints
+# Mode constraints: functional for each grade, shift once since both grades shift at 100 MHz
+$(VIEWS_WORK)/kalonji_btb_850.func.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_WORK)/views_func.sdc
+	@mkdir -p $(VIEWS_WORK)/logs
+	SPEED_GRADE=850 VIEW_NAME=kalonji_btb_850 VIEWS_SDC=$(VIEWS_WORK)/views_func.sdc VIEW_CORNER=SS VIEW_MODE=func \
+		$(VIEWS_RUN) 2>&1 | tee $(VIEWS_WORK)/logs/views_850_func.log
+	@if grep -n -E '^[[:space:]]*source[[:space:]]|/opt/signoff' $@; then echo "$(notdir $@) still sources a file"; exit 1; fi
+
 $(VIEWS_WORK)/kalonji_btb.%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_WORK)/views_%.sdc
 	@mkdir -p $(VIEWS_WORK)/logs
-	VIEWS_SDC=$(VIEWS_WORK)/views_$*.sdc VIEW_CORNER=SS VIEW_MODE=$* $(VIEWS_RUN) 2>&1 | tee $(VIEWS_WORK)/logs/views_$*.log
+	SPEED_GRADE=800 VIEW_NAME=kalonji_btb VIEWS_SDC=$(VIEWS_WORK)/views_$*.sdc VIEW_CORNER=SS VIEW_MODE=$* \
+		$(VIEWS_RUN) 2>&1 | tee $(VIEWS_WORK)/logs/views_800_$*.log
 	@if grep -n -E '^[[:space:]]*source[[:space:]]|/opt/signoff' $@; then echo "$(notdir $@) still sources a file"; exit 1; fi
 
 # Layout, netlist and parasitics, kept in the build only
@@ -201,8 +227,9 @@ $(VIEWS_DIR)/kalonji_btb.spef: $(FLOW_DIR)/6_final.odb
 # Sign-off holds each copy under views/ equal to its twin in build/views, so the header names
 # no run, date or path and a rebuild of the same database gives the same bytes.
 COMMITTED_VIEWS_DIR := views
-COMMITTED_VIEWS := kalonji_btb.lef $(foreach corner,$(VIEW_CORNERS),kalonji_btb_$(corner).lib) \
-	$(foreach mode,$(VIEW_MODES),kalonji_btb.$(mode).sdc)
+COMMITTED_VIEWS := kalonji_btb.lef kalonji_btb.shift.sdc \
+	$(foreach grade,$(VIEW_GRADES),$(call view_name,$(grade)).func.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(call view_name,$(grade))_$(corner).lib))
 
 $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)): $(VIEWS_DIR)/%: $(VIEWS_WORK)/% scripts/committed_view.sh
 	scripts/committed_view.sh $< $@
@@ -225,6 +252,3 @@ check-views-bad: $(FLOW_DIR)/6_final.odb
 views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/kalonji_btb.gds \
 	$(VIEWS_DIR)/kalonji_btb.v $(VIEWS_DIR)/kalonji_btb.spef
 	@ls $(VIEWS_DIR)
-
-# Release 1.2 ECO
-include eco/l2_enable.mk

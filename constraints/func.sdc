@@ -1,7 +1,35 @@
 # Functional mode of kalonji_btb, in ps and fF
 
+# Speed grade
+# One layout serves both grades. The flow closes the 850 MHz grade, and each sign-off
+# configuration names its grade in SPEED_GRADE. The port budgets keep their share of the period.
+if {![info exists ::env(SPEED_GRADE)]} {
+    error "func.sdc: set SPEED_GRADE to 800 or 850"
+}
+switch -- $::env(SPEED_GRADE) {
+    800 {
+        set clock_period 1250
+        set redirect_budget 600
+        set ready_budget 600
+        set update_budget 650
+        set prediction_budget 450
+        set control_budget 650
+    }
+    850 {
+        set clock_period 1176
+        set redirect_budget 565
+        set ready_budget 565
+        set update_budget 612
+        set prediction_budget 425
+        set control_budget 612
+    }
+    default {
+        error "func.sdc: unknown speed grade $::env(SPEED_GRADE)"
+    }
+}
+
 # Clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -33,28 +61,28 @@ set outside [at_mean_arrival clk]
 
 # Prediction to fetch
 set prediction_outputs [get_ports {pred_valid pred_seq[*] pred_addr[*] pred_taken pred_offset[*] pred_target[*] pred_override pred_meta[*]}]
-set_output_delay {*}$outside -max 450 $prediction_outputs
+set_output_delay {*}$outside -max $prediction_budget $prediction_outputs
 set_output_delay {*}$outside -min 0 $prediction_outputs
-set_input_delay {*}$outside -max 600 [get_ports pred_ready]
+set_input_delay {*}$outside -max $ready_budget [get_ports pred_ready]
 set_input_delay {*}$outside -min 50 [get_ports pred_ready]
 
 # Redirect from the branch unit
 set redirect_inputs [get_ports {redirect_valid redirect_addr[*]}]
-set_input_delay {*}$outside -max 600 $redirect_inputs
+set_input_delay {*}$outside -max $redirect_budget $redirect_inputs
 set_input_delay {*}$outside -min 50 $redirect_inputs
 
 # Update and configuration from completion
 set update_inputs [get_ports {upd_valid upd_op[*] upd_addr[*] upd_taken upd_type[*] upd_target[*] upd_meta[*]}]
-set_input_delay {*}$outside -max 650 $update_inputs
+set_input_delay {*}$outside -max $update_budget $update_inputs
 set_input_delay {*}$outside -min 50 $update_inputs
-set_output_delay {*}$outside -max 650 [get_ports upd_ready]
+set_output_delay {*}$outside -max $update_budget [get_ports upd_ready]
 set_output_delay {*}$outside -min 0 [get_ports upd_ready]
 
 # Reset and scan
 set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 650 $control_inputs
+set_input_delay {*}$outside -max $control_budget $control_inputs
 set_input_delay {*}$outside -min 50 $control_inputs
-set_output_delay {*}$outside -max 650 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max $control_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # Flow only: shift mode gives the tester a minimum input delay of 0 on every port, so hold is also

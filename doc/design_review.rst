@@ -183,7 +183,10 @@ Release 1.2 review
 
 The release 1.2 change (the L2 lookup enable, built as an ECO on release 1.1) was reviewed the
 same way, from the requirements, the plan's release 1.2 section, the interface and the frozen
-RTL. Five faults could be shown, and the plan and the interface carry each fix.
+RTL. Five faults could be shown, and the plan and the interface carry each fix. From release
+2.0 the change is part of the RTL, so E1 and E4, which concern the ECO build, stay as the record
+of release 1.2, and their results are R14's. The cases of E2, E3 and E5 are in the bench of
+both sign-off configurations, and the results below are those of release 1.2's patched bench.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +249,78 @@ RTL. Five faults could be shown, and the plan and the interface carry each fix.
      - The new cases go into ``+test=config`` and the random mixes.
      - the ECO configuration's bench, with twelve runs
      - twelve runs, all passing
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0 (the plan's section "Release 2.0: the 850 MHz grade") was worked
+through the same way, against the requirements, the interface and R12's and R14's reports. Five
+faults could be shown, and the plan carries each fix. Release 2.0 has no final database yet and
+the trial run R15 is in progress, so no row has a result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - F1
+     - An RTL restructuring for timing makes a bench run of ``kalonji_btb_850`` fail (for
+       example ``+test=review_loop``), and the item is left open in the pending list like a
+       timing item. The 800 MHz grade simulates the same RTL, so it would take the functional
+       regression with it.
+     - high
+     - An RTL change lands only when every function item passes in both configurations. The
+       pending list may hold timing and layout items of ``kalonji_btb_850``, never a function
+       item.
+     - the function groups of both configurations: lock, design and bench of both in CI at
+       every landing, with mutants and coverage once. All five groups were also run in both
+       configurations on the folded release 1.2 RTL.
+     - passed on the folded RTL in both configurations
+   * - F2
+     - Release 1.1's worst path ends at an L1 clock-gate copy (+7.0 ps in R12), whose enable
+       combines the entry write, the invalidate clear and the reset. With the refill term
+       registered, the refill is written one edge after its override, so a block that branches
+       to itself misses once. With the reset term registered, entries stay valid after a reset
+       of one cycle.
+     - high
+     - The refill and reset terms of the L1 gate enables stay combinational. The group is
+       relieved by a wider gate enable built from registered terms, with a data enable on the
+       written set.
+     - ``+test=review_loop`` and ``+test=reset``, and the path table before and after the
+       change (trial run R15, then later runs). The change is not written yet.
+     - not run yet
+   * - F3
+     - Moving the loop next to the SRAM address pins pulls the padded flip-flop array out of
+       the west third into the corridor's channel. The same-cycle paths from the redirect
+       registers and from ``pred_ready`` then grow, while their budgets shrink at 850 MHz.
+     - medium
+     - The loop stays clustered in the west third beside the fetch and redirect pins. The SRAM
+       address copy of ``fetch_addr_q`` carries the address to the banks.
+     - pictures of the trial and the final layout, and the port groups' slack at SS in the
+       group table. Trial run R15 is in progress, and the final database is not built yet.
+     - open, trial run R15 will answer it
+   * - F4
+     - A trial that stops at placement ranks the groups wrongly. The clock-gate copies that end
+       the worst path only appear with the clock tree, and R12 lost 31 ps between global
+       route and the routed database.
+     - medium
+     - The trial runs through the clock tree and global route, and its table also gives R12's
+       routed slack of each group less 74 ps.
+     - the record of trial run R15 with both tables. R15 is in progress.
+     - open, trial run R15 will answer it
+   * - F5
+     - Useful skew cannot help the next-block loop, because it launches and captures at the
+       same registers. Skew is already 62.4 ps of the 80 ps allowed (R12, SS), and a later leaf
+       cuts the hold at FF of the scan links into it, which is +7.2 ps today (R12, R14).
+     - medium
+     - The loop's share comes from restructuring and threshold swaps only. Skew is used only on
+       named endpoints outside the loop, and hold at FF in both modes is checked in the same
+       step.
+     - the project's clock-tree check at SS, TT and FF, and hold in both modes at FF, both on
+       the final database of release 2.0, which is not built yet
+     - not run yet

@@ -2,20 +2,52 @@ Integration notes
 =================
 
 Kalonji-BTB is delivered to the core's front end as the flat hard macro ``kalonji_btb``, a
-175.878 x 140.670 um block on ASAP7 that runs on the core clock at 800 MHz (SS, 0.63 V,
-100 C). Its signal pins sit on the west, south and north edges, a 10 um corridor on M7 crosses
-it from north to south for the core's buses, and its northeast corner is left free for the
-core.
+175.878 x 140.670 um block on ASAP7 that runs on the core clock. One layout is signed off at two
+speed grades, 850 MHz and 800 MHz (SS, 0.63 V, 100 C). Its signal pins sit on the west, south
+and north edges, a 10 um corridor on M7 crosses it from north to south for the core's buses,
+and its northeast corner is left free for the core.
 
-Figures on this page come from run R12, the database of release 1.1 (flow scripts of
-7ea0758), unless another run is named. Sign-off passes that database, and its DFM hand-off
-report is clean. Release 1.2 (run R14) adds the L2 lookup enable as an ECO of 11 cells on that
-database. Its timing, clock, power and IR figures are R12's within 0.4 ps of slack, its ports,
-pins and abstract are unchanged, and its views are built by ``make eco-views`` from
-``build/eco/l2_enable/flow/6_final.odb`` and committed under ``views/l2_enable/`` by
-``make update-eco-views``. The timing models differ from release 1.1's in the last digits, and
-the shift-mode SDC refers its port delays to another register, since the new register moved the
-block's mean clock arrival.
+The function is release 1.2's, which added the L2 lookup enable to release 1.1 (see
+"Channels"). The two grades have the same function, ports, pins and outline, and differ only in
+the clock period and the port budgets.
+
+Release 2.0 has no database yet, so the figures on this page still come from run R12, the
+database of release 1.1 (flow scripts of 7ea0758), and from run R14, release 1.2, which added
+the L2 lookup enable to that database as 11 cells. Sign-off passes both databases at 800 MHz,
+and R14's timing, clock, power and IR figures are R12's within 0.4 ps of slack. No figure on
+this page has been measured at 850 MHz yet.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Period
+     - Sign-off level
+     - Functional SDC
+     - Timing models
+   * - 850 MHz
+     - 1.176 ns
+     - ``kalonji_btb_850``
+     - ``kalonji_btb_850.func.sdc``
+     - ``kalonji_btb_850_SS.lib``, ``kalonji_btb_850_TT.lib``, ``kalonji_btb_850_FF.lib``
+   * - 800 MHz
+     - 1.25 ns
+     - ``kalonji_btb``
+     - ``kalonji_btb.func.sdc``
+     - ``kalonji_btb_SS.lib``, ``kalonji_btb_TT.lib``, ``kalonji_btb_FF.lib``
+
+Both grades share the layout, netlist, parasitics, abstract and the shift-mode SDC
+(``kalonji_btb.shift.sdc``), since scan shift runs at 100 MHz at either grade. The flow closes
+the 850 MHz grade, and the 800 MHz grade is signed off on the same final database.
+
+The project's functional SDC (``constraints/func.sdc``) takes the grade from the environment
+variable ``SPEED_GRADE``, which must be 800 or 850. The sign-off configurations and the Makefile
+set it (the Makefile to 850 unless it is given), but any other tool that reads that file must
+set it first, or the SDC stops with an error. The functional SDC views hand over one grade each
+with its figures written in, so they need no variable.
 
 Views
 -----
@@ -23,7 +55,9 @@ Views
 ``make views`` builds every view from the final database (``build/flow/6_final.odb``) into
 ``build/views/``. ``make update-views`` copies the abstract, the timing models and the
 constraints into the committed folder ``views/``, and ``make signoff`` builds the views again
-so that sign-off can hold the committed copies equal to them.
+so that sign-off can hold the committed copies equal to them. Release 2.0's views are not built
+yet, since its database does not exist. Release 1.1's views stay at commit f3dc6f7 under
+``views/``, and release 1.2's at commit 1133ad8 under ``views/l2_enable/``.
 
 .. list-table::
    :header-rows: 1
@@ -40,21 +74,25 @@ so that sign-off can hold the committed copies equal to them.
      - ``kalonji_btb.lef``
      - ``make views``, ``flow/views.tcl`` and ``flow/views_lef.tcl``
      - yes
-   * - timing, one model per corner
-     - ``kalonji_btb_SS.lib``, ``kalonji_btb_TT.lib``, ``kalonji_btb_FF.lib``
-     - ``make views``, ``flow/views.tcl``, one session per corner
+   * - timing, one model per corner and grade
+     - ``kalonji_btb_{SS,TT,FF}.lib`` (800 MHz), ``kalonji_btb_850_{SS,TT,FF}.lib`` (850 MHz)
+     - ``make views``, ``flow/views.tcl``, one session per corner and grade
      - yes
    * - netlist
      - ``kalonji_btb.v``
-     - ``make views``, ``flow/views.tcl`` in the SS session
+     - ``make views``, ``flow/views.tcl`` in the 800 MHz SS session
      - no
    * - parasitics
      - ``kalonji_btb.spef``
      - ``make final`` (``flow/finish.tcl``), copied by ``make views``
      - no
-   * - constraints, one file per mode
-     - ``kalonji_btb.func.sdc``, ``kalonji_btb.shift.sdc``
-     - ``make views``, ``flow/views.tcl`` at SS, one session per mode
+   * - functional constraints, one file per grade
+     - ``kalonji_btb.func.sdc`` (800 MHz), ``kalonji_btb_850.func.sdc`` (850 MHz)
+     - ``make views``, ``flow/views.tcl`` at SS, one session per grade
+     - yes
+   * - shift constraints
+     - ``kalonji_btb.shift.sdc``
+     - ``make views``, ``flow/views.tcl`` at SS
      - yes
 
 The layout has empty SRAM cells, since the kit has no layout for ``fakeram_256x64``. The
@@ -63,17 +101,17 @@ parasitics come from one extraction, because the kit has one set of RC rules.
 
 The tools write into ``build/views/work/``. ``scripts/committed_view.sh`` then puts two comment
 lines naming the generator at the top of each committed view and writes it to ``build/views/``,
-from where ``make update-views`` copies it to ``views/``. The header names no run, date or path, so a rebuild of
-the same database gives the same bytes. With the options in ``flow/views.tcl`` the tools write
-no date or build path either (``write_sdc`` runs with ``-no_timestamp``), and the script stops
-if a view holds one. Sign-off holds each file in ``views/`` equal to its twin in
-``build/views/``, with Liberty figures allowed to differ by 1% or 0.5 ps.
+from where ``make update-views`` copies it to ``views/``. The header names no run, date or path,
+so a rebuild of the same database gives the same bytes. With the options in ``flow/views.tcl``
+the tools write no date or build path either (``write_sdc`` runs with ``-no_timestamp``), and
+the script stops if a view holds one. Sign-off holds each file in ``views/`` equal to its twin
+in ``build/views/``, with Liberty figures allowed to differ by 1% or 0.5 ps.
 
-Each timing model is written in a session with only that corner's libraries loaded, because a
-model written with several corners loaded takes the slow clock-to-output at every corner. The
-models are written from the functional SDC without the port driver, which
-``write_timing_model`` would otherwise count into every arc, on the extracted wires with
-propagated clocks.
+Each timing model is written in a session with only that corner's libraries and that grade's
+constraints loaded, because a model written with several corners loaded takes the slow
+clock-to-output at every corner. The models are written from the grade's functional SDC without
+the port driver, which ``write_timing_model`` would otherwise count into every arc, on the
+extracted wires with propagated clocks.
 
 The abstract tool obstructs the whole die on every layer that holds a shape. The flow splits
 each obstruction around the corridor on M7 and around the keep-out on every layer, taking the
@@ -86,8 +124,8 @@ and passes only when the check fails on the corridor and the keep-out.
 The project's SDCs take their port budgets from the sign-off command's helper, which the
 core's flow does not have. The SDC views hold the resulting delays as plain commands, each
 referred to the clock pin of the register nearest the block's mean clock arrival, and they
-source no file. The build fails if either view still does. The port driver is left out of
-both, so the core's flow supplies its own.
+source no file. The build fails if any SDC view still does. The port driver is left out of
+every SDC view, so the core's flow supplies its own.
 
 Pins
 ----
@@ -95,7 +133,8 @@ Pins
 Every budget counts from the block's mean clock arrival at its registers. For an input it is
 the latest arrival after the clock edge, and new data may arrive 50 ps after the edge at the
 earliest. For an output it is the time that the core's logic needs after the pin before its
-next edge, and the minimum is 0. In scan shift every port has 4 ns, with a minimum of 0.
+next edge, and the minimum is 0. The 850 MHz budgets keep about the share of the period that
+each has at 800 MHz. In scan shift every port has 4 ns at either grade, with a minimum of 0.
 
 .. list-table::
    :header-rows: 1
@@ -104,53 +143,63 @@ next edge, and the minimum is 0. In scan shift every port has 4 ns, with a minim
      - Dir
      - Edge
      - Layer
-     - Budget in func (ps)
+     - 800 MHz (ps)
+     - 850 MHz (ps)
    * - ``clk``
      - in
      - west, y = 70.335 um
      - M6
      - clock, 1,250 period
+     - clock, 1,176 period
    * - ``pred_valid``, ``pred_seq[3:0]``, ``pred_addr[46:0]``, ``pred_taken``,
        ``pred_offset[3:0]``, ``pred_target[46:0]``, ``pred_override``, ``pred_meta[8:0]``
      - out
      - west
      - M4
      - 450
+     - 425
    * - ``pred_ready``
      - in
      - west
      - M4
      - 600
+     - 565
    * - ``redirect_valid``, ``redirect_addr[46:0]``
      - in
      - west
      - M4
      - 600
+     - 565
    * - ``upd_valid``, ``upd_op[1:0]``, ``upd_addr[46:0]``, ``upd_taken``, ``upd_type[1:0]``,
        ``upd_target[46:0]``, ``upd_meta[8:0]``
      - in
      - south, x 0 to 81.9 um
      - M5
      - 650
+     - 612
    * - ``upd_ready``
      - out
      - south, x 0 to 81.9 um
      - M5
      - 650
+     - 612
    * - ``rst_n``, ``scan_en``, ``scan_in[7:0]``
      - in
      - north, x 0 to 64.0 um
      - M5
      - 650
+     - 612
    * - ``scan_out[7:0]``
      - out
      - north, x 0 to 64.0 um
      - M5
      - 650
+     - 612
    * - ``VDD``, ``VSS``
      - supply
      - straps across the block
      - M9
+     -
      -
 
 The south pins stop 1 um short of the corridor, and the north pins stay west of the even SRAM
@@ -159,10 +208,11 @@ bank. No pin lies in the corridor or the keep-out.
 Clock and reset
 ---------------
 
-``clk`` enters on M6 at the middle of the west edge and is the core clock at 800 MHz. The
-block has no other clock and no crossing. Its tree reaches every flip-flop and SRAM clock pin
-with the insertion delay and skew below, measured on extracted wires by the project's clock
-script. The timing models count their arcs from the ``clk`` pin.
+``clk`` enters on M6 at the middle of the west edge and is the core clock, at 850 or 800 MHz.
+The block has no other clock and no crossing. Its tree reaches every flip-flop and SRAM clock
+pin with the insertion delay and skew below, measured in R12 on extracted wires by the
+project's clock script. The tree does not depend on the grade. The timing models count their
+arcs from the ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -184,29 +234,30 @@ script. The timing models count their arcs from the ``clk`` pin.
      - 80
 
 ``rst_n`` is synchronous and active low. It goes to the reset logic without a port register,
-within its 650 ps budget. Hold ``rst_n`` low for at least one cycle. The block then clears the
-L2 for 256 cycles with ``upd_ready`` low, and ``upd_ready`` rises in the 257th cycle. The
-predictor starts at the first redirect and predicts sequentially until the clearing ends.
+within its budget (650 ps at 800 MHz, 612 ps at 850 MHz). Hold ``rst_n`` low for at least one
+cycle. The block then clears the L2 for 256 cycles with ``upd_ready`` low, and ``upd_ready``
+rises in the 257th cycle. The predictor starts at the first redirect and predicts sequentially
+until the clearing ends.
 
 Channels
 --------
 
 Predictions leave on a valid/ready channel, and ``pred_ready`` pops the output buffer in the
-same cycle, so fetch must drive it within 600 ps of the edge. Fetch must drop predictions that
-it takes in the cycle of a redirect and the cycle after it, and must handle override packets
-as the interface page (Kalonji-BTB interface, "Prediction channel") describes. Completion must
-return the ``pred_meta`` of the prediction that fetched a block with every resolved branch of
-that block as ``upd_meta``, unchanged and whatever the branch's offset. A branch update whose
-``upd_meta`` names the wrong way writes that way anyway, which costs a duplicate that the block
-later removes, never a wrong prediction beyond a miss.
+same cycle, so fetch must drive it within 600 ps of the edge at 800 MHz and within 565 ps at
+850 MHz. Fetch must drop predictions that it takes in the cycle of a redirect and the cycle after
+it, and must handle override packets as the interface page (Kalonji-BTB interface, "Prediction
+channel") describes. Completion must return the ``pred_meta`` of the prediction that fetched a
+block with every resolved branch of that block as ``upd_meta``, unchanged and whatever the
+branch's offset. A branch update whose ``upd_meta`` names the wrong way writes that way anyway,
+which costs a duplicate that the block later removes, never a wrong prediction beyond a miss.
 
-From release 1.2 an enable packet (``upd_op`` 1) selects its setting with ``upd_type``: 0 sets
+As in release 1.2, an enable packet (``upd_op`` 1) selects its setting with ``upd_type``: 0 sets
 the BTB enable, 1 sets the L2 lookup enable, and 2 and 3 change nothing. This is the one change
-at the ports. A completion unit written for release 1.1 that leaves ``upd_type`` at any other
-value than 0 on an enable packet must be changed, since the BTB enable then stays as it was.
-Every enable packet still drops the lookups in flight, and a packet that turns L2 lookups on
-also invalidates everything, with the 256-cycle sweep and ``upd_ready`` low, as invalidate-all
-does (Kalonji-BTB interface, "Configuration").
+at the ports since release 1.1. A completion unit written for release 1.1 that leaves
+``upd_type`` at any other value than 0 on an enable packet must be changed, since the BTB enable
+then stays as it was. Every enable packet still drops the lookups in flight, and a packet that
+turns L2 lookups on also invalidates everything, with the 256-cycle sweep and ``upd_ready`` low,
+as invalidate-all does (Kalonji-BTB interface, "Configuration").
 
 Floorplan and routing
 ---------------------

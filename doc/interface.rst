@@ -26,7 +26,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.25 ns in functional mode, 10 ns in scan shift.
+     - Core clock, 1.176 ns (850 MHz grade) or 1.25 ns (800 MHz grade) in functional mode, 10 ns in scan shift.
    * - ``rst_n``
      - in
      - 1

@@ -6,8 +6,9 @@ Kalonji-BTB is the branch target buffer in each core's front end. Every cycle it
 2,048 entries in eight 256x64 SRAMs, searches the blocks that the predictor visits and
 corrects the L1 when the L1 missed or gave the wrong target. A 16-entry hit queue keeps L2
 hits that arrive after fetch has passed their block, and an update unit trains both levels
-from completion. The block is hardened flat as ``kalonji_btb`` on ASAP7 at 800 MHz, at the
-slow corner (SS, 0.63 V, 100 C).
+from completion. The block is hardened flat as ``kalonji_btb`` on ASAP7 and signed off at the
+slow corner (SS, 0.63 V, 100 C). From release 2.0 one layout serves two speed grades, 850 MHz
+(1.176 ns) and 800 MHz (1.25 ns).
 
 The ports and everything seen at them are specified in the interface page (Kalonji-BTB
 interface). This page covers the structure, the sizes and budgets, the clocking and the
@@ -117,8 +118,9 @@ power of two: the index is folded from the low five block bits and the tag is th
 Clocking
 --------
 
-``clk`` is the only clock: 1.25 ns in the functional mode ``func``, and 10 ns in the scan
-shift mode ``shift``, where ``scan_en`` is held at 1. Uncertainty is 40 ps for setup and 10 ps
+``clk`` is the only clock. In the functional mode ``func`` its period is 1.176 ns at the
+850 MHz grade and 1.25 ns at the 800 MHz grade. In the scan shift mode ``shift`` it is 10 ns at
+both grades, with ``scan_en`` held at 1. Uncertainty is 40 ps for setup and 10 ps
 for hold, and hold is also met at the fast corner. There are no clock-domain crossings.
 
 Clock gates are instantiated in the RTL through ``btb_clock_gate``: one on each L1 entry and
@@ -156,52 +158,87 @@ measured over flip-flop and SRAM clock pins.
 Timing budget
 -------------
 
-At SS the cycle leaves about 1,000 ps of logic once clock-to-output (about 70 ps for a
+At SS the 1.25 ns cycle leaves about 1,000 ps of logic once clock-to-output (about 70 ps for a
 loaded flip-flop), scan flip-flop setup (about 40 ps), 40 ps of uncertainty and 5% derate are
-taken off. The loop was estimated as follows.
+taken off. The 1.176 ns cycle is 74 ps shorter, and after derate that costs the logic about
+70 ps, so about 930 ps are left. The loop was estimated at 1.25 ns as in the first column
+below. The second column is its budget at 1.176 ns, with the saving that we expect from each
+change of the release 2.0 work (see "Release 2.0: the 850 MHz grade"). Both columns are
+estimates until the trial run R15 gives the loop's slack through global route.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - ps
+     - 1.25 ns (ps)
+     - 1.176 ns (ps)
+     - Change at 1.176 ns
    * - index fanout from the replicated register
      - 150
+     - 150
+     -
    * - 16-to-1 read mux
      - 150
+     - 150
+     -
    * - tag compare
      - 200
+     - 190
+     - a copy of the hit compare placed beside the select
    * - hit, type and counter
      - 100
+     - 90
+     - the latest term moved to the last gate
    * - select fanout and next-address mux
      - 150
+     - 120
+     - one-hot selects
    * - next index
      - 80
+     - 80
+     -
    * - wires and repair
      - 170
+     - 150
+     - the loop held in the west third, beside the fetch and redirect pins
+   * - total
+     - 1,000
+     - 930
+     -
+
+Useful skew cannot help the loop, because it launches and captures at the same registers. Any
+shortfall against the second column is therefore made up by threshold swaps within the SLVT
+share, not by the clock tree.
 
 Port budgets count from the mean clock arrival at the registers. Inputs are registered at
-the port, except ``pred_ready``, which pops the output buffer in the same cycle and leaves
-about 575 ps for the pop select, and ``rst_n``, which drives the reset logic directly.
+the port, except ``pred_ready``, which pops the output buffer in the same cycle, and ``rst_n``,
+which drives the reset logic directly. The pop select has about 575 ps at 800 MHz and about
+535 ps at 850 MHz. The 850 MHz budgets keep about the share of the period that each budget has
+at 800 MHz (48%, 52% and 36%). In ``shift`` every port has 4 ns at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
-     - Budget (func)
+     - 800 MHz (ps)
+     - 850 MHz (ps)
    * - prediction to fetch
      - west
-     - outputs 450 ps, ``pred_ready`` in 600 ps
+     - outputs 450, ``pred_ready`` in 600
+     - outputs 425, ``pred_ready`` in 565
    * - redirect from the branch unit
      - west
-     - in 600 ps
+     - in 600
+     - in 565
    * - update and configuration
      - south, west of the corridor
-     - in 650 ps, ``upd_ready`` out 650 ps
+     - in 650, ``upd_ready`` out 650
+     - in 612, ``upd_ready`` out 612
    * - reset, scan
      - north, west of the corridor
-     - 650 ps; in shift every port 4 ns
+     - 650
+     - 612
 
 The SRAM Liberty view is typical only, so its paths carry a 10% derate, and every figure
 that rests on it is an estimate.
@@ -331,7 +368,9 @@ sustained L1-hit workload (the power workload, which must give 1,000 predictions
 cycles), L2 overrides (at most five cycles from the L1 miss), bank conflicts, configuration
 packets, redirect storms, back-pressure, reset in mid-traffic, one run for each review finding
 that the bench can reach, and two random mixes. Sign-off also runs them on both netlists and
-against drawn mutants.
+against drawn mutants. Both speed grades simulate the same RTL and bench. CI runs the lock,
+design and bench groups of both sign-off configurations at every landing, and mutants and
+coverage once, in the 850 MHz configuration, since they do not depend on the period.
 
 The project's own checks cover what the sign-off command does not measure: the floorplan and
 scan targets, a four-state reset simulation in Icarus, a scan shift through every chain, the
@@ -343,15 +382,18 @@ RTL freeze
 
 The RTL was first frozen at commit 188774e. The first full pass through the back end (runs R03
 to R05) asked for no RTL change: the one RTL change tried for the clock-gate enables was
-withdrawn (R03). The second review of the plan (R12 to R15 in the design review) then changed
+withdrawn (R03). The second review of the plan (rows R12 to R15 of the design review) then changed
 three things: the L2 lookup keeps a read flag for each bank of the pair and reads a bank again
 for a block predicted in its own decision cycle, and the metadata carries the stored branch's
 offset, so that an update can tell the block's stored branch from another one. The mutant run
 on that change also showed that only the three newest entries of the in-flight record can
 ever match a decision (see "Predictor loop" in the interface), so the record was cut from six
-entries to three. The RTL is frozen again at 70587a4, the last commit that changed a file
-under ``rtl/``. A change to the RTL needs a reason from a report, a review or a failing test,
-and line and branch coverage of the bench is part of CI.
+entries to three. The RTL was frozen again at 70587a4, which is the RTL of releases 1.1 and
+1.2. Release 2.0 folds release 1.2's change into ``rtl/`` and may restructure paths for the
+850 MHz grade, so its RTL is frozen again only once the 850 MHz closure no longer changes it.
+A change to the RTL needs a reason from a report, a review or a failing test, and it lands only
+when every function item passes in both sign-off configurations. Line and branch coverage of
+the bench is part of CI.
 
 Release 1.2: the L2 lookup enable
 ---------------------------------
@@ -367,56 +409,114 @@ off carry no L2 way and can leave several copies of one branch in a set. The int
 gives the cycle-level rules, and the one change that completion sees at the ports is that an
 enable packet must now carry ``upd_type`` 0 to set the BTB enable.
 
-Release 1.1 is signed off, so the change is built as an ECO on its routed database, and the
-frozen RTL (70587a4) and flow scripts stay as they are, so that ``make`` still rebuilds release
-1.1. The RTL, model and bench changes are one patch (``eco/l2_enable.patch``) that make applies
-to a copy of the frozen sources under ``build/eco/l2_enable/src``. In the RTL the new register
-``l2_enable_q`` sits in the update unit beside ``enable_q``. The selector gates the load of both
-registers, the lookups-on term joins the invalidate-all clear, and one AND term each goes into
-the predictor's lookup-issue condition and the queue's match enable.
+In the RTL the register ``l2_enable_q`` sits in the update unit beside ``enable_q``. The
+selector gates the load of both registers, the lookups-on term joins the invalidate-all clear,
+and one AND term each goes into the predictor's lookup-issue condition and the queue's match
+enable.
 
-On the database the same change is 11 cells, which ``eco/l2_enable.tcl`` adds by query from the
-registers and gates of release 1.1 that it joins:
+Release 1.2 itself was built as an ECO of 11 cells on release 1.1's routed database (run R14,
+commit 1133ad8), with the change kept as a patch beside the frozen RTL and signed off by a
+configuration of its own. The patch, the ECO stage and that configuration stay at 1133ad8, and
+R14's run record describes them. From release 2.0 the change is part of the RTL and the bench,
+and the block goes through the whole flow again.
+
+Release 2.0: the 850 MHz grade
+------------------------------
+
+Release 2.0 adds a speed grade of 850 MHz, which the specification sets as the quarter-rate
+clock of the DDR5-6800 controller. One layout is signed off at both grades. The flow closes
+850 MHz, and the 800 MHz grade signs off the same final database. Everything else stays as in
+release 1.2. The function is the same cycle for cycle, the L1 keeps 40 entries, the next-block
+loop one cycle and the L2 override four cycles (five allowed). Ports, outline, pin positions and
+order, keep-out, corridor, layers, DFM rules, uncertainty, derates, clock targets, SLVT share,
+IR budget and scan are unchanged.
 
 .. list-table::
    :header-rows: 1
 
-   * - RTL
-     - Cells
-     - Joined to
-   * - ``l2_enable_q``
-     - one ``SDFHx1``, scan flop, on the clock leaf of ``enable_q``
-     - scan chain after ``enable_q``
-   * - next state of ``l2_enable_q``
-     - NAND3 selector decode, NOR2 load, inverter, OR2 hold, OA211 next state, inverter
-     - the head packet's decoded enable opcode, type and taken bits, processing, reset
-   * - selector term of ``enable_q``
-     - AND3 of the enable opcode with type 0
-     - the load NAND2 and hold AO21 of ``enable_q``
-   * - lookups-on clear
-     - OA21 into the invalidate decode
-     - the clear gate (OAI21) that feeds every unit
-   * - lookup issue
-     - NOR2 of both inverted enables
-     - the AND3 that forms the lookup condition
-   * - queue match
-     - OR2x4 of both inverted enables
-     - the compare gate of each of the 16 entries
+   * - Grade
+     - Sign-off configuration
+     - Level
+     - Clock in the design file
+     - Limits (locked)
+   * - 850 MHz
+     - ``signoff/kalonji_btb_850.toml``
+     - ``kalonji_btb_850``
+     - 1.176 ns (``design_850.json``)
+     - ``signoff/kalonji_btb_850.limits.toml``
+   * - 800 MHz
+     - ``signoff/kalonji_btb.toml``
+     - ``kalonji_btb``
+     - 1.25 ns (``design.json``)
+     - ``signoff/kalonji_btb.limits.toml``
 
-The register goes beside ``enable_q``, and each gate into the run of fill nearest the cells that
-it drives, with one site of fill left on each side, so that no existing cell moves and the DFM
-padding of every cell stays intact. The register joins chain 1, which holds 1,173 flops, between
-``enable_q`` and its scan successor, both on its own clock leaf, so the eight chains again hold
-1,173 or 1,174 flops. Only the nets whose pins change lose their wires (24, or 26 with the two
-hold buffers that the register's scan links may take), and the detailed router routes them with
-the clock trunk held as in the release flow. Where the router stops on DRT-1231 at a pin of a
-net that the ECO did not touch, that net loses its wires too and the route runs again in a new
-session (up to five times). A whole-die route is no part of the ECO, and one would count as a
-failed attempt. Threshold swaps and hold buffers on the touched paths are the only repair
-allowed.
+Both configurations include ``signoff/kalonji_btb.layout.toml``, which holds what the grades
+share: the files, the SRAM macro, the scan insertion, the power workload and the views that do
+not depend on the grade. The functional SDC takes the grade from the environment variable
+``SPEED_GRADE`` (800 or 850) and stops when it is missing or has another value. Each
+configuration sets it for its functional mode, and the Makefile sets it to 850 unless it is
+given, so ``make`` builds and closes the faster grade. The shift SDC is the same for both
+grades. ``make signoff`` signs off ``kalonji_btb_850`` first, runs the project's own checks on
+its extraction, and then signs off ``kalonji_btb`` on the same database.
 
-Sign-off of release 1.2 uses its own configuration (``signoff/kalonji_btb_l2_enable.toml``),
-which includes the same locked limits, points the design at the patched copy, takes the
-resynthesized patched RTL as the reference for equivalence, and holds the ECO database to
-release 1.1's ports, pins, pin order, outline and placement. Its goals on cells added, removed,
-moved and resized and on nets rerouted were set from this plan before the first ECO route.
+Closing 850 MHz
+~~~~~~~~~~~~~~~
+
+At 1.176 ns every path loses 74 ps. Release 1.1 closed at +7.0 ps (R12), so its worst path
+would miss by about 67 ps, and 64 of R12's endpoints were within 5 ps before its first pass of
+threshold swaps. Many paths will miss at once, not just the worst one. R12 also lost 31 ps
+between global route (+10.2 ps) and the routed, extracted database (-21.0 ps before threshold
+swaps), so even the global-route figures flatter the routed result.
+
+We start with a trial of the folded RTL at 1.176 ns through the clock tree and global route
+(run R15, in progress). Its record gives the worst slack of each path group beside R12's routed
+slack of the same group less 74 ps, so that the groups are ranked by what routing will leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Paths
+   * - next-block loop
+     - ``fetch_addr_q`` through the L1 and queue compare and the next-address select, back to
+       ``fetch_addr_q``
+   * - L2 compare and override
+     - bank read registers through tag compare, way select and the decision
+   * - L1 clock-gate enables
+     - decision and update unit to the enables of the L1 gate copies, which end R12's worst path
+   * - update and bank conflict
+     - head of the update buffer through decode, the bank-conflict wait and the write enables
+   * - port groups
+     - one group for each interface of the port budget table
+   * - scan shift
+     - every path in ``shift``
+
+Each group that misses is then fixed at its cause, in this order:
+
+#. RTL restructuring inside the existing cycle boundaries, such as one-hot selects, a compare
+   duplicated beside its consumer, a late term moved to the last gate, or a wider clock-gate
+   enable built from registered terms with a data enable on the written set. The refill and
+   reset terms of the L1 gate enables stay combinational. A registered refill term would write
+   the refill one edge after its override, so a block that branches to itself misses once, and
+   a registered reset term would leave entries valid after a reset of one cycle. No change adds
+   a cycle that the bench can see.
+#. Placement. The loop stays clustered in the west third beside the fetch and redirect pins,
+   and the SRAM address copy of ``fetch_addr_q`` carries the address to the banks. Pulling the
+   loop toward the SRAM address pins would draw the padded flip-flop array into the corridor's
+   channel and stretch the same-cycle paths from the redirect registers and ``pred_ready``.
+#. Threshold swaps within the 35% SLVT share (17.6% in R12), with the leakage that they add
+   recorded.
+#. Useful skew, only on named endpoints outside the loop and within the 80 ps skew target
+   (62.4 ps at SS in R12). Hold at FF in both modes is checked in the same step, since a later
+   leaf cuts the hold of the scan links into it (+7.2 ps in R12 and R14).
+
+Note that R03 tried a broader form of the gate-enable change, with every L1 and queue gate
+opened on any possible write, and withdrew it because it cost 8,147 cells. The outline is
+fixed, and the floorplan check holds the utilization at or below the placement density of 60%
+(55.8% in R12), so each restructuring is judged by its cells as well as by its slack.
+
+A group that still misses after three different, well-founded attempts goes into
+``signoff/pending`` for ``kalonji_btb_850`` with its best figure and its cause, and the
+800 MHz sign-off of the same database must still pass. Only timing and layout items of
+``kalonji_btb_850`` may be pending. A function item is never left open, because the 800 MHz
+grade simulates the same RTL.

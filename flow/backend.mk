@@ -6,21 +6,21 @@ PYTHON_EXE ?= $(PYTHON)
 
 # Clock tree
 $(FLOW_DIR)/tree.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_buffers.tcl $(FUNC_SDC) $(BACKEND_COMMON))
+	$(call stamp,$< flow/cts.tcl flow/clock_buffers.tcl $(FUNC_SDC) $(BACKEND_COMMON),grade $(SPEED_GRADE))
 
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/tree.stamp
 	$(call run_stage,cts)
 
 # SRAM clock pins and repair at both corners
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_1_tree.odb FORCE
-	$(call stamp,$< flow/cts_repair.tcl flow/clock_buffers.tcl flow/scan_chain.tcl flow/scan_restitch.tcl $(FUNC_SDC) $(BACKEND_COMMON))
+	$(call stamp,$< flow/cts_repair.tcl flow/clock_buffers.tcl flow/scan_chain.tcl flow/scan_restitch.tcl $(FUNC_SDC) $(BACKEND_COMMON),grade $(SPEED_GRADE))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,cts_repair)
 
 # Global routing and repair on its wires
 $(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl $(FUNC_SDC) $(BACKEND_COMMON))
+	$(call stamp,$< flow/global_route.tcl $(FUNC_SDC) $(BACKEND_COMMON),grade $(SPEED_GRADE))
 
 $(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/global_route.stamp
 	$(call run_stage,global_route)
@@ -34,14 +34,14 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 
 # Timing and routing ECO on the routed database
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_resize.tcl flow/eco_reroute.tcl flow/trunk.tcl flow/extract.tcl $(FUNC_SDC) $(BACKEND_COMMON))
+	$(call stamp,$< flow/eco.tcl flow/eco_resize.tcl flow/eco_reroute.tcl flow/trunk.tcl flow/extract.tcl $(FUNC_SDC) $(BACKEND_COMMON),grade $(SPEED_GRADE))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,eco)
 
 # Fill, final database and DEF
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call stamp,$< flow/finish.tcl $(FUNC_SDC) $(BACKEND_COMMON))
+	$(call stamp,$< flow/finish.tcl $(FUNC_SDC) $(BACKEND_COMMON),grade $(SPEED_GRADE))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.stamp
 	$(call run_stage,finish)

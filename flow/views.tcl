@@ -6,6 +6,7 @@ source $::env(FLOW_SCRIPTS)/views_lef.tcl
 read_db $::env(FLOW_DIR)/6_final.odb
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
+set view_name $::env(VIEW_NAME)
 
 # One corner's libraries
 # A timing model written with several corners loaded takes the slow clock-to-output at every corner.
@@ -30,14 +31,14 @@ set_propagated_clock [all_clocks]
 # The project's SDCs source the sign-off command's port-budget helper, which the core's flow does
 # not have; write_sdc leaves its results as plain commands with reference pins.
 if {[info exists ::env(VIEW_MODE)]} {
-    write_sdc -no_timestamp $views/kalonji_btb.$::env(VIEW_MODE).sdc
+    write_sdc -no_timestamp $views/$view_name.$::env(VIEW_MODE).sdc
     exit
 }
 
-write_timing_model -library_name kalonji_btb_$corner $views/kalonji_btb_$corner.lib
+write_timing_model -library_name ${view_name}_$corner $views/${view_name}_$corner.lib
 
-# Corner-free views, written once
-if {$corner eq "SS"} {
+# Corner-free views, written once with the 800 MHz grade's slow model
+if {$corner eq "SS" && $view_name eq "kalonji_btb"} {
     write_verilog -remove_cells {TAPCELL* FILLER*} $views/kalonji_btb.v
 
     # Abstract

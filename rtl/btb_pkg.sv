@@ -28,6 +28,10 @@ package btb_pkg;
   localparam logic [1:0] OP_INVALIDATE = 2'd2;
   localparam logic [1:0] OP_PRELOAD = 2'd3;
 
+  // setting selected by the branch type field of an enable packet
+  localparam logic [1:0] SETTING_BTB = 2'd0;
+  localparam logic [1:0] SETTING_L2_LOOKUP = 2'd1;
+
   localparam logic [1:0] TYPE_CONDITIONAL = 2'd0;
 
   // branch held by an L1 entry, a queue entry or an L2 word

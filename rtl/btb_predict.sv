@@ -16,6 +16,7 @@ module btb_predict
 
   // configuration
   input  logic                            enable,
+  input  logic                            l2_enable,
   input  logic                            sweep_active,
   input  logic                            clear,
   input  logic                            forget_pair,
@@ -328,7 +329,7 @@ module btb_predict
   assign lookup_even = ~fetch_addr_q[OFFSET_WIDTH];
   assign lookup_seq = next_seq_q;
   assign lookup_address = lookup_address_q;
-  assign lookup_allowed = enable & ~sweep_active & running_q & ~redirect_valid & ~buffer_valid_q[1];
+  assign lookup_allowed = enable & l2_enable & ~sweep_active & running_q & ~redirect_valid & ~buffer_valid_q[1];
   assign new_pair = ~kept_valid_q | (kept_pair_q != lookup_pair);
 
   assign serves[0] = lookup_even;

@@ -3,8 +3,8 @@
 // Packets from completion enter a two-entry input buffer and are processed in order, one per cycle,
 // from the cycle after their acceptance. A branch packet writes the L1 through the write port and the
 // L2 at the way named by its meta, its allocation or the pseudo-LRU victim, and waits while the lookup
-// reads its bank, for eight cycles at most. The unit also keeps the enable, runs the invalidate sweep,
-// and writes a noted invalidation when it holds no packet.
+// reads its bank, for eight cycles at most. The unit also keeps the BTB and L2 lookup enables, runs the
+// invalidate sweep, and writes a noted invalidation when it holds no packet.
 module btb_update
   import btb_pkg::*;
 (
@@ -24,6 +24,7 @@ module btb_update
 
   // configuration
   output logic                        enable,
+  output logic                        l2_enable,
   output logic                        clear,
   output logic                        drop_all,
   output logic                        sweep_active,
@@ -102,7 +103,11 @@ module btb_update
   logic holds;
   logic [1:0] l1_counter;
 
+  logic sets_enable;
+  logic sets_l2_enable;
+  logic l2_resume;
   logic enable_q;
+  logic l2_enable_q;
   logic sweep_active_q;
   logic [L2_ADDRESS_WIDTH-1:0] sweep_address_q;
   logic sweep_next;
@@ -262,18 +267,33 @@ module btb_update
   end
 
   // configuration
-  assign clear = process_head & is_invalidate;
+  // The branch type field selects the setting of an enable packet; selectors 2 and 3 change nothing.
+  // Turning L2 lookups back on also invalidates everything, since updates made while they were off
+  // can leave copies of one branch in several ways of a set.
+  assign sets_enable = is_enable & (head.branch_type == SETTING_BTB);
+  assign sets_l2_enable = is_enable & (head.branch_type == SETTING_L2_LOOKUP);
+  assign l2_resume = sets_l2_enable & head.taken;
+  assign clear = process_head & (is_invalidate | l2_resume);
   assign drop_all = process_head & (is_enable | is_invalidate);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b1;
-    end else if (process_head & is_enable) begin
+    end else if (process_head & sets_enable) begin
       enable_q <= head.taken;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_enable_q <= 1'b1;
+    end else if (process_head & sets_l2_enable) begin
+      l2_enable_q <= head.taken;
+    end
+  end
+
   assign enable = enable_q;
+  assign l2_enable = l2_enable_q;
 
   // invalidate sweep, also after reset
   always_ff @(posedge clk) begin

@@ -71,6 +71,8 @@ module kalonji_btb
 
   // configuration and update
   logic enable;
+  logic l2_enable;
+  logic queue_enable;
   logic clear;
   logic drop_all;
   logic sweep_active;
@@ -146,6 +148,7 @@ module kalonji_btb
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .enable          (enable),
+    .l2_enable       (l2_enable),
     .sweep_active    (sweep_active),
     .clear           (clear),
     .forget_pair     (drop_all),
@@ -213,12 +216,15 @@ module kalonji_btb
     .refill_body       (refill_body)
   );
 
+  // The queue matches only while L2 lookups are on.
+  assign queue_enable = enable & l2_enable;
+
   btb_hit_queue u_queue (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .clear             (clear),
-    .enable            (enable),
+    .enable            (queue_enable),
     .fetch_block       (fetch_block),
     .fetch_offset      (fetch_offset),
     .hit               (queue_hit),
@@ -246,6 +252,7 @@ module kalonji_btb
     .upd_target         (upd_target),
     .upd_meta           (upd_meta),
     .enable             (enable),
+    .l2_enable          (l2_enable),
     .clear              (clear),
     .drop_all           (drop_all),
     .sweep_active       (sweep_active),

@@ -90,3 +90,33 @@ check-dfm-bad: $(FINAL_ODB)
 		echo "check-dfm-bad: the report passed a bad input"; exit 1; fi
 	@grep -q '^FAIL corridor' $(CHECKS_DIR)/dfm/bad.log && grep -q '^FAIL padding' $(CHECKS_DIR)/dfm/bad.log
 	@echo "check-dfm-bad: the report failed as expected"
+
+# Abstract pins against release 1.2
+# The bad input is built from release 1.2's abstract in the history, so it needs no flow run.
+ABSTRACT_LEF ?= $(CURDIR)/build/views/kalonji_btb.lef
+ABSTRACT_RELEASE_COMMIT := 1133ad8
+ABSTRACT_RELEASE_LEF := views/l2_enable/kalonji_btb.lef
+.PHONY: check-abstract check-abstract-bad
+check-abstract: $(ABSTRACT_LEF)
+	$(PYTHON) scripts/check_abstract.py $<
+
+check-abstract-bad:
+	@mkdir -p $(CHECKS_DIR)/abstract
+	git show $(ABSTRACT_RELEASE_COMMIT):$(ABSTRACT_RELEASE_LEF) > $(CHECKS_DIR)/abstract/release_1_2.lef
+	$(PYTHON) tests/cases/abstract/move_pin.py $(CHECKS_DIR)/abstract/release_1_2.lef $(CHECKS_DIR)/abstract/moved_pin.lef
+	@if $(PYTHON) scripts/check_abstract.py $(CHECKS_DIR)/abstract/moved_pin.lef | tee $(CHECKS_DIR)/abstract/bad.log; then \
+		echo "check-abstract-bad: the check passed a moved pin"; exit 1; fi
+	@grep -q '^FAIL pin pred_addr\[5\]' $(CHECKS_DIR)/abstract/bad.log && grep -q '^FAIL order-west .*pred_addr\[5\]' $(CHECKS_DIR)/abstract/bad.log
+	@echo "check-abstract-bad: the check failed as expected"
+
+# Setup path groups
+# A report, not a check: it fails only when it cannot give the table. The ODB is no prerequisite, so
+# that a missing database stops the report rather than starting the flow.
+PATH_GROUPS_ODB ?= $(FLOW_DIR)/5_global_route.odb
+.PHONY: path-groups
+path-groups:
+	@mkdir -p $(FLOW_DIR)/reports
+	for mode in func shift; do \
+		$(CHECK_ENV) MODE=$$mode ODB=$(PATH_GROUPS_ODB) $(OPENROAD) -threads 2 -no_init -no_splash -exit \
+			scripts/path_groups.tcl 2>&1 | tee $(FLOW_DIR)/reports/path_groups_$$mode.txt; \
+	done

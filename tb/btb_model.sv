@@ -87,6 +87,7 @@ module btb_model #(
 
   // State
   logic        enable;
+  logic        l2_enable;
   logic        running;
   logic [47:1] fetch_addr_q;
   logic [3:0]  next_seq;
@@ -165,6 +166,18 @@ module btb_model #(
   int count_oldest_pair = 0;
   int count_refill_held = 0;
 
+  // Enable packets by selector and value: processed, with a taken L2 hit in flight that they
+  // dropped, in the cycle of a registered redirect, in the cycle of an override, and in the cycle
+  // right after a packet that waited on a bank conflict
+  int count_enable [4][2] = '{default: '{default: 0}};
+  int count_enable_drop_hit [4][2] = '{default: '{default: 0}};
+  int count_enable_redirect [4][2] = '{default: '{default: 0}};
+  int count_enable_override [4][2] = '{default: '{default: 0}};
+  int count_enable_after_wait [4][2] = '{default: '{default: 0}};
+  int count_l2_resume = 0;
+  int count_queue_held = 0;
+  logic last_processed_waited = 1'b0;
+
   // Pairs of queue slots seen as oldest and next oldest when an insert takes the oldest
   bit          oldest_pair_seen [QUEUE_ENTRIES][QUEUE_ENTRIES] = '{default: '{default: 1'b0}};
 
@@ -233,6 +246,7 @@ module btb_model #(
   // Reset
   task automatic reset_state();
     enable = 1'b1;
+    l2_enable = 1'b1;
     running = 1'b0;
     fetch_addr_q = '0;
     next_seq = '0;
@@ -268,6 +282,7 @@ module btb_model #(
       pipe_stale[k] = 1'b0;
     end
     refilled_valid = 1'b0;
+    last_processed_waited = 1'b0;
   endtask
 
   task automatic clear_l2();
@@ -319,6 +334,42 @@ module btb_model #(
     end
   endtask
 
+  // Words of the L2 set of a block that hold its tag, for the bench
+  function automatic int l2_copies(input logic [42:0] block);
+    int copies;
+    copies = 0;
+    for (int w = 0; w < 4; w++)
+      if (l2[block[0]][w][block[8:1]][63] && l2[block[0]][w][block[8:1]][62:47] == l2_tag(block))
+        copies++;
+    return copies;
+  endfunction
+
+  // A read in the given pipeline step whose word hit with a branch predicted taken, for the bench
+  function automatic bit taken_hit_in_step(input int k);
+    for (int b = 0; b < 2; b++)
+      if (pipe[k][b].valid && pipe[k][b].hit && predicted_taken(pipe[k][b].word[42:41], pipe[k][b].word[40:39]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The decision of the next cycle overrides, as far as the state at the start of this cycle tells:
+  // a taken hit in pipeline step 1 on the path, no taken hit in step 2 before it, for the bench
+  function automatic bit override_due();
+    if (taken_hit_in_step(2) || pipe_stale[1])
+      return 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      bank_read_t read;
+      read = pipe[1][b];
+      if (!(read.valid && read.hit && predicted_taken(read.word[42:41], read.word[40:39])))
+        continue;
+      for (int i = 0; i < record_count; i++)
+        if (record[i].seq == read.seq && record[i].block == read.block && !record[i].l1_only
+            && read.word[46:43] >= record[i].offset && {read.block[42:35], read.word[38:0]} != record[i].next)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // One clock
   task automatic step();
     logic        sweeping;
@@ -342,6 +393,9 @@ module btb_model #(
     logic        process;
     logic        do_branch;
     logic        do_enable;
+    logic        selects_btb_enable;
+    logic        selects_l2_enable;
+    logic        do_clear;
     logic        do_invalidate;
     logic        do_preload;
     logic        holds_port;
@@ -390,7 +444,7 @@ module btb_model #(
     loop_open = running && out_count <= 1;
 
     // Lookup issue
-    issue = enable && !sweeping && loop_open && !redirect_q;
+    issue = enable && l2_enable && !sweeping && loop_open && !redirect_q;
     new_pair = !kept_pair_valid || kept_pair != fetch_pair;
     serves[0] = !fetch_block[0];
     serves[1] = 1'b1;
@@ -429,6 +483,21 @@ module btb_model #(
     do_invalidate = process && head.op == 2'd2;
     do_preload = process && head.op == 2'd3;
     holds_port = do_branch || do_preload;
+
+    // The branch type field of an enable packet selects the setting; selectors 2 and 3 select none.
+    // Turning L2 lookups on also does everything that invalidate-all does.
+    selects_btb_enable = do_enable && head.btype == 2'd0;
+    selects_l2_enable = do_enable && head.btype == 2'd1;
+    do_clear = do_invalidate || (selects_l2_enable && head.taken);
+    if (do_enable) begin
+      count_enable[head.btype][head.taken]++;
+      if (redirect_q)
+        count_enable_redirect[head.btype][head.taken]++;
+      if (last_processed_waited)
+        count_enable_after_wait[head.btype][head.taken]++;
+      if (taken_hit_in_step(0) || taken_hit_in_step(1))
+        count_enable_drop_hit[head.btype][head.taken]++;
+    end
 
     // Noted invalidation
     note_write = noted_valid && upd_count == 0 && !sweeping && !read_bank[noted_bank];
@@ -536,7 +605,7 @@ module btb_model #(
           count_l1_hit++;
           if (refilled_valid && refilled_block == fetch_block)
             count_self_hit++;
-        end else begin
+        end else if (l2_enable) begin
           for (int q = 0; q < QUEUE_ENTRIES; q++) begin
             if (queue[q].valid && queue[q].block == fetch_block && queue[q].offset >= entry_offset) begin
               found = queue[q];
@@ -549,6 +618,11 @@ module btb_model #(
             move_entry = found;
             count_queue_hit++;
           end
+        end else begin
+          // Queue matches stop while L2 lookups are off; the entry stays
+          for (int q = 0; q < QUEUE_ENTRIES; q++)
+            if (queue[q].valid && queue[q].block == fetch_block && queue[q].offset >= entry_offset)
+              count_queue_held++;
         end
       end
       predict_packet.seq = next_seq;
@@ -831,6 +905,8 @@ module btb_model #(
     end
     if (override && out_count == 2)
       count_override_full++;
+    if (override && do_enable)
+      count_enable_override[head.btype][head.taken]++;
     if (redirect_q) begin
       out_count = 0;
     end else if (override || predict) begin
@@ -868,11 +944,15 @@ module btb_model #(
 
     // Configuration
     // The sweep is applied in one step, since no lookup, update or noted write reaches the L2 while it runs.
-    if (do_enable) begin
+    if (selects_btb_enable)
       enable = head.taken;
+    if (selects_l2_enable)
+      l2_enable = head.taken;
+    if (do_enable)
       kept_pair_valid = 1'b0;
-    end
-    if (do_invalidate) begin
+    if (do_clear && !do_invalidate)
+      count_l2_resume++;
+    if (do_clear) begin
       for (int s = 0; s < SETS; s++) begin
         l1[s][0].valid = 1'b0;
         l1[s][1].valid = 1'b0;
@@ -895,18 +975,21 @@ module btb_model #(
 
     // Update input buffer and sweep
     if (process) begin
+      last_processed_waited = wait_count != 0;
       upd_buffer[0] = upd_buffer[1];
       upd_count--;
       wait_count = 0;
-    end else if (head_present) begin
-      wait_count++;
+    end else begin
+      last_processed_waited = 1'b0;
+      if (head_present)
+        wait_count++;
     end
     if (accept) begin
       upd_buffer[upd_count] = '{op: upd_op, addr: upd_addr, taken: upd_taken, btype: upd_type,
                                 target: upd_target, meta: upd_meta};
       upd_count++;
     end
-    if (do_invalidate)
+    if (do_clear)
       sweep_left = SWEEP_CYCLES;
     else if (sweeping)
       sweep_left--;

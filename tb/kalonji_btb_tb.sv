@@ -113,6 +113,10 @@ module kalonji_btb_tb;
   localparam int OP_INVALIDATE = 2;
   localparam int OP_PRELOAD = 3;
 
+  // Settings that the branch type field of an enable packet selects
+  localparam int SETTING_BTB = 0;
+  localparam int SETTING_L2_LOOKUP = 1;
+
   localparam int MAX_BRANCHES = 128;
   localparam int MAX_ENTRIES = 96;
   localparam int MAX_FETCHED = 32;
@@ -238,6 +242,10 @@ module kalonji_btb_tb;
   int       guarded_to = -1;
   int       last_accept_op = -1;
   int       last_accept_cycle = -1;
+  int       l2_off_from = -1;
+  int       l2_off_to = -1;
+  int       resume_guard_from = -1;
+  bit       trained_blocks [logic [42:0]];
 
   // Results
   int transfers = 0;
@@ -251,10 +259,15 @@ module kalonji_btb_tb;
   int redirects_sent = 0;
   int resets_applied = 0;
   int disabled_predictions = 0;
+  int l2_off_predictions = 0;
+  int override_transfers = 0;
   bit watch_mispredicts = 1'b0;
   logic [42:0] watched_blocks [8];
   int watched_count = 0;
   logic [42:0] override_ones [2] = '{default: '0};
+  logic [42:0] override_watch_block;
+  int          override_watch_count = 0;
+  logic [47:1] override_watch_target;
   logic [42:0] override_zeros [2] = '{default: '0};
 
   // Port samples of one directed window
@@ -320,6 +333,15 @@ module kalonji_btb_tb;
     if (guarded_from >= 0 && cycle >= guarded_from && (guarded_to < 0 || cycle <= guarded_to)
         && dut_pred_valid && dut_pred_override && dut_pred_addr[47:5] == guarded_block)
       fail("L2 override of an L1-only entry");
+    if (l2_off_from >= 0 && cycle >= l2_off_from && (l2_off_to < 0 || cycle <= l2_off_to) && dut_pred_valid) begin
+      l2_off_predictions++;
+      if (dut_pred_override)
+        fail("L2 override while L2 lookups are off");
+    end
+    if (resume_guard_from >= 0 && cycle >= resume_guard_from && dut_pred_valid && dut_pred_override
+        && !trained_blocks.exists(dut_pred_addr[47:5]))
+      fail($sformatf("override of block 0x%0h from an L2 word older than the last L2 lookup enable",
+                     {dut_pred_addr[47:5], 5'b0}));
   endtask
 
   // Program construction
@@ -478,6 +500,10 @@ module kalonji_btb_tb;
       if (check_override_delay && delay > 5)
         fail($sformatf("override %0d cycles after the prediction it replaces", delay));
       overrides_seen++;
+      if (packet.addr[47:5] == override_watch_block) begin
+        override_watch_count++;
+        override_watch_target = packet.target;
+      end
       for (int i = 0; i < index; i++)
         fetched[i].after++;
       fetched[index] = packet;
@@ -596,6 +622,7 @@ module kalonji_btb_tb;
                dut_pred_seq, {dut_pred_addr, 1'b0}, dut_pred_taken, dut_pred_offset, {dut_pred_target, 1'b0},
                dut_pred_override, dut_pred_meta);
     if (transfer && dut_pred_override) begin
+      override_transfers++;
       override_ones[dut_pred_addr[5]] |= dut_pred_addr[47:5];
       override_zeros[dut_pred_addr[5]] |= ~dut_pred_addr[47:5];
     end
@@ -650,6 +677,11 @@ module kalonji_btb_tb;
       if (dut_upd_ready) begin
         last_accept_op = int'(fifo[0].op);
         last_accept_cycle = cycle;
+        // Blocks written since the last packet that turned L2 lookups on
+        if (fifo[0].op == 2'(OP_ENABLE) && fifo[0].btype == 2'(SETTING_L2_LOOKUP) && fifo[0].taken)
+          trained_blocks.delete();
+        if (fifo[0].op == 2'(OP_BRANCH))
+          trained_blocks[fifo[0].addr[47:5]] = 1'b1;
         updates_sent++;
         for (int i = 0; i + 1 < fifo_count; i++)
           fifo[i] = fifo[i + 1];
@@ -1425,6 +1457,398 @@ module kalonji_btb_tb;
     scenario = "";
   endtask
 
+  // L2 lookup enable (release 1.2)
+
+  localparam int BESIDE_IN_FLIGHT = 0;
+  localparam int BESIDE_REDIRECT = 1;
+  localparam int BESIDE_OVERRIDE = 2;
+  localparam int BESIDE_WAIT = 3;
+
+  // Loop bounds held in variables, so that the loops stay loops when the bench is compiled
+  int enable_kinds = 8;
+  int beside_kinds = 4;
+  int ring_length = 12;
+  int hot_length = 8;
+
+  task automatic push_enable(input int selector, input logic value);
+    push_config(OP_ENABLE, 0, value, selector, 0);
+  endtask
+
+  // Until the model has processed another enable packet of this selector and value
+  task automatic wait_enable(input int selector, input logic value, input int prior);
+    while (model.count_enable[selector][value] == prior)
+      @(posedge clk);
+  endtask
+
+  task automatic set_setting(input int selector, input logic value);
+    int prior;
+    prior = model.count_enable[selector][value];
+    push_enable(selector, value);
+    wait_enable(selector, value, prior);
+  endtask
+
+  task automatic wait_sweep_end();
+    wait_cycles(2);
+    while (!dut_upd_ready)
+      @(posedge clk);
+  endtask
+
+  // Windows of the check that no override reaches fetch while L2 lookups are off. They open once the
+  // output buffer has drained after the packet and close when lookups are turned on.
+  task automatic lookups_off_from_now();
+    l2_off_from = cycle + 6;
+    l2_off_to = -1;
+  endtask
+
+  task automatic lookups_on_from_now();
+    l2_off_to = cycle;
+  endtask
+
+  // A ring of blocks in two L1 sets, written into the L2 by taken updates. Each misses in the L1, and
+  // its L2 hit overrides four cycles later, so fetch follows the overrides around the ring with a
+  // taken L2 hit in flight in most cycles.
+  function automatic logic [42:0] ring_block(input logic [42:0] first, input int i);
+    return first + 43'((i % ring_length) * 16 + (i % ring_length) % 2);
+  endfunction
+
+  task automatic write_ring(input logic [42:0] first, input int count);
+    for (int i = 0; i < count; i++)
+      push_branch(block_address(ring_block(first, i), 8), block_address(ring_block(first, i + 1), (i + 1) % 2), 9'd0);
+  endtask
+
+  // Eight L1-only blocks in eight pairs, each a jump to the next: one prediction per cycle from the
+  // L1, and a lookup that reads both banks in every cycle while L2 lookups are on
+  function automatic logic [42:0] hot_block(input logic [42:0] first, input int i);
+    return first + 43'((i % hot_length) * 34);
+  endfunction
+
+  // Writes the ring or the hot ring and runs fetch on it; on the ring, L2 lookups must override
+  task automatic start_loop(input logic [42:0] first, input bit hot);
+    int prior;
+    if (hot) begin
+      for (int i = 0; i < hot_length; i++)
+        push_config(OP_PRELOAD, block_address(hot_block(first, i), 4), 1'b1, 1, block_address(hot_block(first, i + 1), 0));
+    end else begin
+      write_ring(first, ring_length);
+    end
+    settle();
+    ready_percent = 100;
+    prior = override_transfers;
+    redirect_to(block_address(first, 0));
+    wait_cycles(40);
+    if (!hot && override_transfers - prior < 4)
+      fail($sformatf("%0d overrides in 40 cycles of the L2 ring, where L2 lookups are on", override_transfers - prior));
+  endtask
+
+  // Fetch takes a prediction in each cycle of the window while the L1 hits
+  task automatic one_per_cycle(input string name, input int length, output int count);
+    int prior;
+    prior = transfers;
+    wait_cycles(length);
+    count = transfers - prior;
+    $display("%s: %0d predictions in %0d cycles", name, count, length);
+    if (count != length)
+      fail($sformatf("%s: %0d predictions in %0d cycles", name, count, length));
+  endtask
+
+  // The start of a cycle in which the update channel is free and the model holds a taken L2 hit in
+  // pipeline step 0, or one whose decision overrides in the next cycle. An enable packet offered
+  // then is processed in the next cycle, where the first hit is still in flight and is dropped, and
+  // the other makes its decision.
+  task automatic wait_lookup_state(input bit decision);
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end while (!((decision ? model.override_due() : model.taken_hit_in_step(0)) && dut_upd_ready && fifo_count == 0));
+  endtask
+
+  // One enable packet beside an event. A packet offered together with a redirect is processed in
+  // the cycle in which the redirect acts; behind a taken update, it waits while the update waits
+  // for its bank. Fetch then restarts at the loop, which a dropped hit leaves.
+  int conflict_count = 0;
+
+  task automatic enable_beside(input int beside, input int selector, input logic value, input logic [42:0] first);
+    int prior;
+    prior = model.count_enable[selector][value];
+    if (beside == BESIDE_IN_FLIGHT || beside == BESIDE_OVERRIDE)
+      wait_lookup_state(beside == BESIDE_OVERRIDE);
+    if (beside == BESIDE_WAIT) begin
+      push_branch(block_address(first + 43'h411 + 43'(64 * conflict_count), 3), block_address(first + 43'h600, 0), 9'd0);
+      conflict_count++;
+    end
+    push_enable(selector, value);
+    if (beside == BESIDE_REDIRECT)
+      redirect_to(block_address(first, 0));
+    wait_enable(selector, value, prior);
+    // The BTB disabled for a while, then enabled again; no prediction between comes from a table
+    if (selector == SETTING_BTB && !value) begin
+      disabled_from = cycle - 10;
+      disabled_to = -1;
+      wait_cycles(8);
+      set_setting(SETTING_BTB, 1'b1);
+      disabled_to = cycle;
+    end
+    wait_cycles(4);
+    redirect_to(block_address(first, 0));
+    wait_cycles(12);
+  endtask
+
+  task automatic expect_kinds(input string name, input int counts [4][2]);
+    for (int kind = 0; kind < enable_kinds; kind++)
+      expect_at_least($sformatf("enable packets of selector %0d, value %0d, %s", kind / 2, kind % 2, name),
+                      counts[kind / 2][kind % 2], 1);
+  endtask
+
+  // The block's prediction in the last window came from no table, and no override replaced it
+  task automatic check_no_table(input logic [42:0] block, input string when);
+    int prediction;
+    prediction = find_transfer(va(block_address(block, 0)), 1'b0, redirect_cycle + 1);
+    if (prediction < 0 || samples[prediction].taken || samples[prediction].meta != 9'd0
+        || find_transfer(va(block_address(block, 0)), 1'b1, redirect_cycle + 1) >= 0)
+      fail($sformatf("block 0x%0h predicted from a table or overridden %s", {block, 5'b0}, when));
+  endtask
+
+  // The program's L2 ring with L2 lookups off: its blocks miss in the L1 by capacity, so each update
+  // carries no L2 way and allocates another copy of its branch. Lookups on again must remove every
+  // copy before a lookup reads one; the ring is then learned again, overrides within five cycles of
+  // each L1 miss and keeps one copy of each branch, and the trained L1 ring gives one prediction per
+  // cycle, with lookups off and on.
+  task automatic l2_lookup_enable_program(input logic [42:0] l2_ring, input logic [42:0] l1_ring);
+    int start;
+    int prior;
+    int count;
+    int duplicates;
+    logic [42:0] watched;
+    logic [47:1] watched_target;
+    // The first block of the ring, as add_l2_ring builds it, and its branch's target
+    watched = l2_ring;
+    watched_target = va(block_address(l2_ring + 43'd17, 1));
+    redirect_to(block_address(l2_ring, 0));
+    wait_cycles(100);
+    set_setting(SETTING_L2_LOOKUP, 1'b0);
+    lookups_off_from_now();
+    start = cycle;
+    while (model.l2_copies(watched) < 3 && cycle < start + 1500)
+      @(posedge clk);
+    expect_at_least("copies of one branch in its L2 set after L1 misses with L2 lookups off",
+                    model.l2_copies(watched), 3);
+    redirect_to(block_address(l1_ring, 0));
+    wait_cycles(150);
+    one_per_cycle("trained L1 ring with L2 lookups off", 250, count);
+
+    // On again. Fetch holds back through the sweep, since updates of blocks fetched then would reach
+    // the L2 after it with no L2 way, and make copies of their own.
+    redirect_to(block_address(l2_ring, 0));
+    wait_cycles(20);
+    prior = model.count_enable[SETTING_L2_LOOKUP][1];
+    push_enable(SETTING_L2_LOOKUP, 1'b1);
+    wait_accept(OP_ENABLE);
+    ready_percent = 0;
+    resume_guard_from = cycle + 40;
+    wait_enable(SETTING_L2_LOOKUP, 1'b1, prior);
+    lookups_on_from_now();
+    wait_sweep_end();
+    ready_percent = 100;
+    redirect_to(block_address(l2_ring, 0));
+    override_delay_worst = 0;
+    check_override_delay = 1'b1;
+    override_watch_block = watched;
+    override_watch_count = 0;
+    overrides_before = overrides_seen;
+    notes_before = model.count_note;
+    start = cycle;
+    while ((overrides_seen - overrides_before < 40 || override_watch_count < 2) && cycle < start + 1500)
+      @(posedge clk);
+    expect_at_least("overrides after L2 lookups were turned on again", overrides_seen - overrides_before, 40);
+    expect_at_least("overrides of the branch that had copies", override_watch_count, 2);
+    duplicates = 0;
+    for (int i = 0; i < 20; i++)
+      if (model.l2_copies(l2_ring + 43'(i * 16 + i % 2)) > 1)
+        duplicates++;
+    $display("L2 ring blocks with more than one copy after L2 lookups were turned on again %0d", duplicates);
+    if (override_watch_target != watched_target || duplicates != 0 || model.count_note != notes_before)
+      fail($sformatf("after L2 lookups were turned on again: override of block 0x%0h to 0x%0h, where its branch goes to 0x%0h; %0d blocks with copies, %0d multiple hits noted",
+                     {watched, 5'b0}, {override_watch_target, 1'b0}, {watched_target, 1'b0}, duplicates,
+                     model.count_note - notes_before));
+    $display("worst override delay after L2 lookups were turned on again %0d cycles", override_delay_worst);
+    $display("FIGURE l2_redirect_cycles %0d", override_delay_worst);
+    check_override_delay = 1'b0;
+
+    redirect_to(block_address(l1_ring, 0));
+    wait_cycles(200);
+    one_per_cycle("trained L1 ring after L2 lookups were turned on again", 250, count);
+    resume_guard_from = -1;
+  endtask
+
+  // Directed windows of the L2 lookup enable, free-running. Every selector and value is sent with a
+  // taken L2 hit in flight, beside a redirect, beside an override (on the ring), and behind an update
+  // that waits for its bank (on the hot ring); lookups are turned off and on again beside each event.
+  // Then queue entries while lookups are off, settings changed at the ends of invalidate sweeps and
+  // while the BTB is disabled, and a reset with lookups off.
+  task automatic l2_lookup_enable_windows(input logic [42:0] base);
+    logic [42:0] ring;
+    logic [42:0] queued [2];
+    int          prior [4];
+    int          count;
+    ring = base + 43'h105;
+    queued[0] = base + 43'h403;
+    queued[1] = base + 43'h413;
+    auto_start = 1'b0;
+    free_run = 1'b1;
+    storm_percent = 0;
+    start_loop(ring, 1'b0);
+
+    for (int beside = 0; beside < beside_kinds; beside++) begin
+      logic [42:0] first;
+      bit          hot;
+      int          order [10];
+      int          steps;
+      hot = beside == BESIDE_WAIT;
+      first = hot ? base + 43'h800 : ring;
+      case (beside)
+        BESIDE_IN_FLIGHT: scenario = "enable packets with a taken L2 hit in flight";
+        BESIDE_REDIRECT:  scenario = "enable packets beside a redirect";
+        BESIDE_OVERRIDE:  scenario = "enable packets beside an override";
+        default:          scenario = "enable packets behind an update that waits for its bank";
+      endcase
+      if (hot) begin
+        start_loop(first, 1'b1);
+        one_per_cycle("L1 hits with L2 lookups on", 100, count);
+      end
+
+      // Selector and value of each packet, as 2 * selector + value: lookups are off when the
+      // redirect cases start, and on for the others, and each turns them on and, but for the
+      // redirect cases, off again
+      steps = 0;
+      if (beside == BESIDE_REDIRECT)
+        order[steps++] = 2 * SETTING_L2_LOOKUP;
+      for (int kind = 0; kind < enable_kinds; kind++)
+        if (kind / 2 != SETTING_L2_LOOKUP)
+          order[steps++] = kind;
+      order[steps++] = 2 * SETTING_L2_LOOKUP + 1;
+      if (beside != BESIDE_REDIRECT)
+        order[steps++] = 2 * SETTING_L2_LOOKUP;
+
+      for (int step = 0; step < steps; step++) begin
+        int kind;
+        kind = order[step];
+        // Hits inserted into the queue by stale lookups, before lookups are turned off
+        if (beside == BESIDE_OVERRIDE && kind == 2 * SETTING_L2_LOOKUP) begin
+          for (int q = 0; q < 2; q++) begin
+            push_branch(block_address(queued[q], 6), block_address(base + 43'h1000 + 43'(64 * q), 0), 9'd0);
+            evict_block(queued[q], 0);
+          end
+          settle();
+          prior[0] = model.count_insert;
+          for (int q = 0; q < 3; q++)
+            stale_lookup(q < 2 ? queued[q] : base + 43'h600);
+          wait_cycles(8);
+          expect_at_least("queue inserts of two blocks", model.count_insert - prior[0], 2);
+          redirect_to(block_address(first, 0));
+          wait_cycles(12);
+        end
+        enable_beside(beside, kind / 2, kind[0], first);
+        if (kind == 2 * SETTING_L2_LOOKUP + 1) begin
+          lookups_on_from_now();
+          wait_sweep_end();
+          start_loop(first, hot);
+        end else if (kind == 2 * SETTING_L2_LOOKUP) begin
+          lookups_off_from_now();
+        end
+        if (hot && kind / 2 == SETTING_L2_LOOKUP)
+          one_per_cycle(kind[0] ? "L1 hits after L2 lookups were turned on again" : "L1 hits with L2 lookups off", 100, count);
+      end
+
+      // The queued hits must not match while lookups are off, also after the BTB is disabled and
+      // enabled again; turning lookups on removes them
+      if (beside == BESIDE_OVERRIDE) begin
+        scenario = "queue entries while L2 lookups are off";
+        prior[1] = model.count_queue_held;
+        for (int q = 0; q < 3; q++) begin
+          if (q == 1) begin
+            set_setting(SETTING_BTB, 1'b0);
+            set_setting(SETTING_BTB, 1'b1);
+          end
+          if (q == 2) begin
+            set_setting(SETTING_L2_LOOKUP, 1'b1);
+            lookups_on_from_now();
+            wait_sweep_end();
+          end
+          fetch_window(block_address(queued[q % 2], 0), 10);
+          check_no_table(queued[q % 2], q < 2 ? "from the queue while L2 lookups are off" : "after L2 lookups were turned on again");
+        end
+        expect_at_least("fetches of a queued block while L2 lookups are off", model.count_queue_held - prior[1], 2);
+      end
+    end
+    expect_kinds("with a taken L2 hit in flight", model.count_enable_drop_hit);
+    expect_kinds("beside a redirect", model.count_enable_redirect);
+    expect_kinds("beside an override", model.count_enable_override);
+    expect_kinds("behind an update that waited for its bank", model.count_enable_after_wait);
+
+    // Packets queued behind an invalidate-all, each processed in the first cycle after the sweep
+    // before it: lookups on, which starts another sweep, then off, the BTB disabled, lookups on
+    // while it is disabled, and the BTB enabled again
+    scenario = "settings changed at the ends of invalidate sweeps";
+    redirect_to(block_address(ring, 0));
+    prior[0] = model.count_enable[SETTING_L2_LOOKUP][0];
+    prior[1] = model.count_enable[SETTING_L2_LOOKUP][1];
+    prior[2] = model.count_enable[SETTING_BTB][0];
+    prior[3] = model.count_enable[SETTING_BTB][1];
+    push_config(OP_INVALIDATE, 0, 1'b0, 0, 0);
+    for (int k = 0; k < 5; k++)
+      push_enable(k == 2 || k == 4 ? SETTING_BTB : SETTING_L2_LOOKUP, k != 1 && k != 2);
+    wait_enable(SETTING_L2_LOOKUP, 1'b1, prior[1]);
+    lookups_on_from_now();
+    wait_enable(SETTING_L2_LOOKUP, 1'b0, prior[0]);
+    lookups_off_from_now();
+    wait_enable(SETTING_BTB, 1'b0, prior[2]);
+    disabled_from = cycle + 6;
+    disabled_to = -1;
+    wait_enable(SETTING_L2_LOOKUP, 1'b1, prior[1] + 1);
+    lookups_on_from_now();
+    wait_enable(SETTING_BTB, 1'b1, prior[3]);
+    disabled_to = cycle;
+    start_loop(ring, 1'b0);
+
+    // Reset while L2 lookups are off, with updates in flight; the redirect of the first cycle after
+    // reset and the first word of the ring, offered in that cycle, are taken, and the ring overrides
+    // again after the sweep
+    scenario = "reset with L2 lookups off";
+    set_setting(SETTING_L2_LOOKUP, 1'b0);
+    lookups_off_from_now();
+    write_ring(ring, 4);
+    wait_cycles(3);
+    l2_off_to = cycle;
+    program_start = va(block_address(ring, 0));
+    auto_start = 1'b1;
+    apply_reset(2);
+    push_branch(block_address(ring, 8), block_address(ring_block(ring, 1), 1), 9'd0);
+    wait_cycles(2);
+    auto_start = 1'b0;
+    if (!started || redirect_cycle != cycle - 1)
+      fail("no redirect in the first cycle after reset");
+    wait_sweep_end();
+    start_loop(ring, 1'b0);
+    scenario = "";
+  endtask
+
+  // The cases of the L2 lookup enable run in processes of their own, which +test=config starts and
+  // waits for; this keeps each compiled process of the bench small
+  bit l2_program_run = 1'b0;
+  bit l2_windows_run = 1'b0;
+
+  initial begin
+    wait (l2_program_run);
+    l2_lookup_enable_program(region + 43'h105, region + 43'h300);
+    l2_program_run = 1'b0;
+  end
+
+  initial begin
+    wait (l2_windows_run);
+    l2_lookup_enable_windows(region + 43'hA000);
+    l2_windows_run = 1'b0;
+  end
+
   // Tests
 
   task automatic test_workload();
@@ -1549,11 +1973,20 @@ module kalonji_btb_tb;
     expect_at_least("invalidate-all sweeps", model.count_sweep_start, 2);
     expect_at_least("overrides after the last sweep", model.count_override, 40);
 
+    l2_program_run = 1'b1;
+    wait (!l2_program_run);
+
     invalidate_each_set(region + 43'h6000);
 
     overrides_before = model.count_override;
     sweep_with_waiting_packet(region + 43'h8000);
     expect_at_least("overrides after sweeps with a waiting packet", model.count_override - overrides_before, 480);
+
+    l2_windows_run = 1'b1;
+    wait (!l2_windows_run);
+    report_model();
+    expect_at_least("predictions checked while L2 lookups were off", l2_off_predictions, 500);
+    expect_at_least("L2 lookup enables, each with an invalidate sweep", model.count_l2_resume, 8);
   endtask
 
   task automatic test_redirect();
@@ -1598,13 +2031,24 @@ module kalonji_btb_tb;
     program_start = entries[0];
     ready_percent = 80;
     for (int i = 0; i < 5; i++) begin
-      wait_cycles(300 + 50 * i);
+      // L2 lookups off in mid-traffic before every other reset, which must turn them on again
+      if (i % 2 == 0) begin
+        int prior;
+        wait_cycles(100);
+        prior = model.count_enable[SETTING_L2_LOOKUP][0];
+        push_enable(SETTING_L2_LOOKUP, 1'b0);
+        while (model.count_enable[SETTING_L2_LOOKUP][0] == prior && high_cycles < 290 + 50 * i)
+          @(posedge clk);
+      end
+      while (high_cycles < 300 + 50 * i)
+        @(posedge clk);
       apply_reset(1 + i % 3);
       push_update($urandom_range(branch_count - 1, 0), 1'b1, 9'd0);
     end
     wait_cycles(500);
     report_model();
     expect_at_least("resets", resets_applied, 9);
+    expect_at_least("resets with L2 lookups off", model.count_enable[SETTING_L2_LOOKUP][0], 3);
 
     reset_full_l1(region + 43'h1000);
     reset_each_set(region + 43'h1100);
@@ -1856,8 +2300,8 @@ module kalonji_btb_tb;
       wait_cycles($urandom_range(500, 200));
       choice = $urandom_range(10, 0);
       case (choice)
-        0: push_config(OP_ENABLE, 0, 1'($urandom), 0, 0);
-        1: push_config(OP_ENABLE, 0, 1'b1, 0, 0);
+        0: push_config(OP_ENABLE, 0, 1'($urandom), $urandom_range(3, 0), 0);
+        1: push_config(OP_ENABLE, 0, 1'b1, $urandom_range(1, 0), 0);
         2: push_config(OP_INVALIDATE, 0, 1'b0, 0, 0);
         3: apply_reset($urandom_range(3, 1));
         4: begin
@@ -1877,6 +2321,7 @@ module kalonji_btb_tb;
         end
         6: storm_percent = $urandom_range(40, 0);
         7: duplicate_updates = !duplicate_updates;
+        8: push_config(OP_ENABLE, 0, 1'($urandom), $urandom_range(3, 0), 0);
         default: begin
           int index;
           index = $urandom_range(branch_count - 1, 0);
@@ -1884,10 +2329,27 @@ module kalonji_btb_tb;
         end
       endcase
     end
-    push_config(OP_ENABLE, 0, 1'b1, 0, 0);
-    wait_cycles(400);
+
+    // Every selector and value that the mix has not yet had processed, from a random start
+    begin
+      int first;
+      first = $urandom_range(7, 0);
+      for (int k = 0; k < enable_kinds; k++) begin
+        int kind;
+        kind = (first + k) % enable_kinds;
+        if (model.count_enable[kind / 2][kind % 2] == 0) begin
+          push_config(OP_ENABLE, 0, kind[0], kind / 2, 0);
+          wait_fifo_empty();
+          wait_cycles($urandom_range(150, 50));
+        end
+      end
+    end
+    push_config(OP_ENABLE, 0, 1'b1, SETTING_BTB, 0);
+    push_config(OP_ENABLE, 0, 1'b1, SETTING_L2_LOOKUP, 0);
+    wait_cycles(500);
     report_model();
     expect_at_least("transfers", transfers, 2500);
+    expect_kinds("processed", model.count_enable);
   endtask
 
   // Run
@@ -1922,7 +2384,7 @@ module kalonji_btb_tb;
       "workload":      max_cycles = 4000;
       "l2_override":   max_cycles = 6500;
       "bank_conflict": max_cycles = 6000;
-      "config":        max_cycles = 20000;
+      "config":        max_cycles = 32000;
       "redirect":      max_cycles = 4000;
       "backpressure":  max_cycles = 4000;
       "reset":         max_cycles = 6500;
