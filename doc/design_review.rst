@@ -302,8 +302,11 @@ the trial run R15 is in progress, so no row has a result yet.
      - The loop stays clustered in the west third beside the fetch and redirect pins. The SRAM
        address copy of ``fetch_addr_q`` carries the address to the banks.
      - pictures of the trial and the final layout, and the port groups' slack at SS in the
-       group table. Trial run R15 is in progress, and the final database is not built yet.
-     - open, trial run R15 will answer it
+       group table. Trial run R15 has them at global route; the final database is not built
+       yet.
+     - R15: the loop is in the west third beside the fetch and redirect pins, and the port
+       groups pass at global route (redirect and ``pred_ready`` +106.5 ps, predictions out
+       +506.8 ps)
    * - F4
      - A trial that stops at placement ranks the groups wrongly. The clock-gate copies that end
        the worst path only appear with the clock tree, and R12 lost 31 ps between global
@@ -311,8 +314,9 @@ the trial run R15 is in progress, so no row has a result yet.
      - medium
      - The trial runs through the clock tree and global route, and its table also gives R12's
        routed slack of each group less 74 ps.
-     - the record of trial run R15 with both tables. R15 is in progress.
-     - open, trial run R15 will answer it
+     - the record of trial run R15 with both tables
+     - R15: at global route the L1 gate enables fail (-28.1 ps, 97 endpoints) and the loop
+       passes (+56.4 ps); R12 less 74 ps also fails the L2, queue and update groups
    * - F5
      - Useful skew cannot help the next-block loop, because it launches and captures at the
        same registers. Skew is already 62.4 ps of the 80 ps allowed (R12, SS), and a later leaf

@@ -72,7 +72,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 .PHONY: images
 images: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/5_global_route.odb
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	for picture in layout congestion; do \
+	for picture in layout congestion units; do \
 		PICTURE=$$picture QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -threads $(NUM_CORES) -gui -no_init -no_splash \
 			flow/images.tcl 2>&1 | tee $(FLOW_DIR)/logs/images_$$picture.log; \
 	done

@@ -5,7 +5,8 @@ source $::env(FLOW_SCRIPTS)/dfm.tcl
 set reports $::env(FLOW_DIR)/reports
 
 if {$::env(PICTURE) eq "layout"} {
-    read_db $::env(FLOW_DIR)/6_final.odb
+    # LAYOUT_ODB gives an earlier stage's database, such as a trial's global route.
+    read_db [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "$::env(FLOW_DIR)/6_final.odb"}]
     set die [ord::get_die_area]
     save_image -area $die -resolution 0.1 $reports/layout.png
 
@@ -14,6 +15,25 @@ if {$::env(PICTURE) eq "layout"} {
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Instances/StdCells/*" visible false
     save_image -area $die -resolution 0.1 $reports/clock_nets.png
+} elseif {$::env(PICTURE) eq "units"} {
+    # Registers by unit, since flat synthesis leaves the logic cells without a unit name
+    read_db [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "$::env(FLOW_DIR)/6_final.odb"}]
+    set die [ord::get_die_area]
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Shape Types/*" visible false
+    set group 0
+    foreach unit {u_predict u_l1 u_queue u_update u_replace u_decide u_l2_even u_l2_odd} {
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match $unit.* [$inst getName]]} continue
+            gui::highlight_inst [$inst getName] [expr {min($group, 7)}]
+            incr count
+        }
+        if {!$count} { error "no instances of $unit for the unit picture" }
+        puts "Unit $unit: $count instances in highlight group $group"
+        incr group
+    }
+    save_image -area $die -resolution 0.1 $reports/units.png
 } else {
     # The heat map needs the router's own grid, so global routing runs again on the stage's database.
     read_db $::env(FLOW_DIR)/5_global_route.odb

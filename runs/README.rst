@@ -328,6 +328,16 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,361
      - 46,945
+   * - R15 trial of release 1.2's RTL at 1.176 ns (850 MHz) through global route; the L1 clock-gate enables miss from the update unit's read pointer
+     - 5a0ecae
+     - global route
+     - -28.1
+     - -789.7
+     - +10.4
+     - 0
+     - 
+     - 13,353
+     - 43,529 synthesized
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -20,11 +20,12 @@ The picture above and the 800 MHz results below are release 1.2's (run R14).
 ## Targets and results
 
 The 800 MHz results are those of release 1.2 (run R14, the ECO database of 1133ad8, on
-sign-off's extraction). No 850 MHz figure has been measured on a routed database yet.
+sign-off's extraction). No 850 MHz figure has been measured on a routed database yet. The trial
+R15 (`runs/r15_trial_850.rst`) took release 1.2's RTL through global route at 1.176 ns.
 
 | Target | 800 MHz grade | 850 MHz grade | Result at 800 MHz (R14) | Result at 850 MHz |
 |---|---|---|---|---|
-| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +6.9 ps in func, +5.41 ns in shift | not yet routed |
+| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +6.9 ps in func, +5.41 ns in shift | -28.1 ps at global route (trial R15), not yet routed |
 | Port budgets: redirect and `pred_ready` in, update in, predictions out, other ports | 600, 650, 450, 650 ps | 565, 612, 425, 612 ps | met | not yet routed |
 | Hold, 10 ps uncertainty | met at every corner | same | +7.2 ps in func and shift at FF | not yet routed |
 | Function of the final netlist | the bench passes on every netlist | same | 24 of 24 gate-level runs pass | not yet built |
@@ -127,11 +128,15 @@ of 22 GB, and its sign-off run with the own checks took another 35 minutes.
 - Own check of the abstract against release 1.2's outline, pins and pin order, seen to fail on a
   moved pin (`make check-abstract-bad`); not yet run on a release 2.0 abstract.
 - Design review rows F1 to F5 of the release 2.0 plan are in the design review page.
+- Trial at 1.176 ns (R15): synthesis, placement with scan, the clock tree and global route, with
+  the path-group table beside R12's routed slack less 74 ps, the worst paths and the layout
+  pictures.
 
 ## Open
 
-- Release 2.0 layout: the trial at 1.176 ns through the clock tree and global route, the closure
-  of each failing path group, the full flow, both sign-off runs and the release run.
+- Release 2.0 layout: the closure of each failing path group, the full flow, both sign-off runs
+  and the release run. The trial R15 at 1.176 ns ends global route at -28.1 ps (97 L1 clock-gate
+  enables, all from the update unit's read pointer), with the loop at +56.4 ps.
 - Blocks fetched during the sweep that turns L2 lookups on are updated after it with no L2 way
   and can leave a second copy of their branch, as after invalidate-all. The design removes such
   copies as it removes any duplicate, but the bench measures the copies only with fetch held
