@@ -57,7 +57,6 @@ module btb_hit_queue
   logic [N-1:0] even_write;
   logic [N-1:0] odd_write;
   logic [N-1:0] entry_remove;
-  logic clear_all;
 
   // compares
   for (genvar i = 0; i < N; i++) begin : g_compare
@@ -132,7 +131,6 @@ module btb_hit_queue
   assign even_write = insert_even_valid ? even_choice : '0;
   assign odd_write = insert_odd_valid ? odd_choice : '0;
   assign entry_remove = ({N{move_granted}} & fetch_hit) | ({N{remove_valid}} & remove_match);
-  assign clear_all = clear | ~rst_n;
 
   // entries
   for (genvar i = 0; i < N; i++) begin : g_entry
@@ -141,19 +139,25 @@ module btb_hit_queue
     logic [BLOCK_WIDTH-1:0] block_q;
     queue_body_t body_q;
 
+    // Only an insert opens the entry's gate. The valid bit runs on the free clock, so the late
+    // removal terms (a queue move or an update of the block) reach a flop input and not a gate enable.
     btb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (even_write[i] | odd_write[i] | entry_remove[i] | clear_all),
+      .enable    (even_write[i] | odd_write[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     // An insert wins over a removal of the same entry.
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
-      end else begin
-        valid_q <= ~clear & (even_write[i] | odd_write[i]);
+      end else if (clear) begin
+        valid_q <= 1'b0;
+      end else if (even_write[i] | odd_write[i]) begin
+        valid_q <= 1'b1;
+      end else if (entry_remove[i]) begin
+        valid_q <= 1'b0;
       end
     end
 

@@ -29,6 +29,7 @@ module btb_l1
 
   // update port
   input  logic [BLOCK_WIDTH-1:0]   update_block,
+  input  logic [L1_ENTRIES/2-1:0]  update_set,
   output logic                     update_match,
   output l1_body_t                 update_body,
   input  logic                     update_hold,
@@ -87,7 +88,7 @@ module btb_l1
   assign port_block[PORT_ODD] = {refill_pair, 1'b1};
 
   assign port_set[PORT_FETCH] = fetch_set;
-  assign port_set[PORT_UPDATE] = SETS'(l1_set_select(6'(update_block[INDEX_BITS-1:0]), SETS));
+  assign port_set[PORT_UPDATE] = update_set;
   assign port_set[PORT_EVEN] = SETS'(l1_set_select(6'({refill_pair[INDEX_BITS-2:0], 1'b0}), SETS));
   assign port_set[PORT_ODD] = SETS'(l1_set_select(6'({refill_pair[INDEX_BITS-2:0], 1'b1}), SETS));
 

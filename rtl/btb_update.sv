@@ -7,7 +7,9 @@
 // invalidate sweep, and writes a noted invalidation when it holds no packet.
 module btb_update
   import btb_pkg::*;
-(
+#(
+  parameter int L1_ENTRIES = 32
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
@@ -37,6 +39,7 @@ module btb_update
   // processed update or preload
   output logic                        update_hold,
   output logic [BLOCK_WIDTH-1:0]      update_block,
+  output logic [L1_ENTRIES/2-1:0]     update_set,
 
   // L1 write
   input  logic                        l1_match,
@@ -65,12 +68,23 @@ module btb_update
   output logic [L2_ADDRESS_WIDTH-1:0] invalidate_address
 );
 
+  localparam int SETS = L1_ENTRIES / 2;
+  localparam int INDEX_BITS = $clog2(SETS);
+
   logic upd_ready_q;
-  logic [1:0] buffer_valid_q;
-  logic write_pointer_q;
-  logic read_pointer_q;
-  packet_t [1:0] buffer;
+  logic head_valid_q;
+  logic second_valid_q;
+  packet_t head_q;
+  packet_t second_q;
+  logic [SETS-1:0] head_set_q;
+  logic [SETS-1:0] second_set_q;
+  packet_t incoming;
+  logic [SETS-1:0] incoming_set;
   logic accept;
+  logic head_load;
+  logic second_load;
+  logic head_valid_next;
+  logic second_valid_next;
 
   packet_t head;
   logic head_valid;
@@ -111,7 +125,6 @@ module btb_update
   logic sweep_active_q;
   logic [L2_ADDRESS_WIDTH-1:0] sweep_address_q;
   logic sweep_next;
-  logic [1:0] buffer_next;
 
   logic note_valid_q;
   logic note_bank_q;
@@ -120,34 +133,52 @@ module btb_update
   logic invalidate;
 
   // input buffer
+  // The oldest packet always sits in head_q, so its decode and the compares on its block start at a
+  // register with no select in front. Its L1 set is decoded at the port and kept beside it.
   assign accept = upd_valid & upd_ready_q;
+  assign incoming = {upd_op, upd_addr, upd_taken, upd_type, upd_target, upd_meta};
+  assign incoming_set = SETS'(l1_set_select(6'(upd_addr[OFFSET_WIDTH+INDEX_BITS-1:OFFSET_WIDTH]), SETS));
 
-  for (genvar i = 0; i < 2; i++) begin : g_buffer
-    logic entry_clk;
-    packet_t entry_q;
+  // A full buffer holds upd_ready low, so a packet never arrives while both entries are valid.
+  assign head_load = (process_head & (second_valid_q | accept)) | (~head_valid_q & accept);
+  assign second_load = accept & head_valid_q & ~process_head;
 
-    btb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (accept & (write_pointer_q == 1'(i))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+  logic head_clk;
+  logic second_clk;
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= {upd_op, upd_addr, upd_taken, upd_type, upd_target, upd_meta};
-    end
+  btb_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
-    assign buffer[i] = entry_q;
+  btb_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (second_load),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= second_valid_q ? second_q : incoming;
+    head_set_q <= second_valid_q ? second_set_q : incoming_set;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_q <= incoming;
+    second_set_q <= incoming_set;
   end
 
   // decode of the head packet
-  assign head = buffer[read_pointer_q];
-  assign head_valid = buffer_valid_q[read_pointer_q];
+  assign head = head_q;
+  assign head_valid = head_valid_q;
   assign is_branch = head.op == OP_BRANCH;
   assign is_enable = head.op == OP_ENABLE;
   assign is_invalidate = head.op == OP_INVALIDATE;
   assign is_preload = head.op == OP_PRELOAD;
   assign update_block = head.addr[ADDR_WIDTH-1:OFFSET_WIDTH];
+  assign update_set = head_set_q;
   assign branch_offset = head.addr[OFFSET_WIDTH-1:0];
   assign far = head.target[ADDR_WIDTH-1:ADDR_WIDTH-8] != head.addr[ADDR_WIDTH-1:ADDR_WIDTH-8];
   assign meta_valid = head.meta[8];
@@ -313,7 +344,7 @@ module btb_update
   assign sweep_address = sweep_address_q;
 
   // noted invalidation
-  assign invalidate = note_valid_q & ~(|buffer_valid_q) & ~sweep_active_q & ~lookup_reads[note_bank_q];
+  assign invalidate = note_valid_q & ~head_valid_q & ~second_valid_q & ~sweep_active_q & ~lookup_reads[note_bank_q];
   assign bank_invalidate[0] = invalidate & ~note_bank_q;
   assign bank_invalidate[1] = invalidate & note_bank_q;
   assign invalidate_way = note_way_q;
@@ -337,26 +368,20 @@ module btb_update
     end
   end
 
-  // buffer pointers and ready
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      buffer_next[i] = (buffer_valid_q[i] & ~(process_head & (read_pointer_q == i[0]))) | (accept & (write_pointer_q == i[0]));
-    end
-  end
-
+  // buffer occupancy and ready
+  assign head_valid_next = head_valid_q ? (~process_head | second_valid_q | accept) : accept;
+  assign second_valid_next = second_valid_q ? ~process_head : second_load;
   assign sweep_next = clear | (sweep_active_q & ~(&sweep_address_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_valid_q <= '0;
-      write_pointer_q <= 1'b0;
-      read_pointer_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      second_valid_q <= 1'b0;
       upd_ready_q <= 1'b0;
     end else begin
-      buffer_valid_q <= buffer_next;
-      write_pointer_q <= write_pointer_q ^ accept;
-      read_pointer_q <= read_pointer_q ^ process_head;
-      upd_ready_q <= ~(&buffer_next) & ~sweep_next;
+      head_valid_q <= head_valid_next;
+      second_valid_q <= second_valid_next;
+      upd_ready_q <= ~(head_valid_next & second_valid_next) & ~sweep_next;
     end
   end
 

@@ -79,6 +79,7 @@ module kalonji_btb
   logic [L2_ADDRESS_WIDTH-1:0] sweep_address;
   logic update_hold;
   logic [BLOCK_WIDTH-1:0] update_block;
+  logic [SETS-1:0] update_set;
   logic update_match;
   l1_body_t update_body;
   logic update_write;
@@ -205,6 +206,7 @@ module kalonji_btb
     .move_body         (queue_body),
     .move_granted      (move_granted),
     .update_block      (update_block),
+    .update_set        (update_set),
     .update_match      (update_match),
     .update_body       (update_body),
     .update_hold       (update_hold),
@@ -239,7 +241,9 @@ module kalonji_btb
     .remove_block      (update_block)
   );
 
-  btb_update u_update (
+  btb_update #(
+    .L1_ENTRIES (L1_ENTRIES)
+  ) u_update (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -261,6 +265,7 @@ module kalonji_btb
     .bank_read          (bank_read),
     .update_hold        (update_hold),
     .update_block       (update_block),
+    .update_set         (update_set),
     .l1_match           (update_match),
     .l1_body            (update_body),
     .update_write       (update_write),

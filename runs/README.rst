@@ -338,6 +338,16 @@ estimate. Each run has a short record beside this page.
      - 
      - 13,353
      - 43,529 synthesized
+   * - R16 the update buffer's head in a fixed register with its L1 set, queue valid bits on the free clock; global route at 1.176 ns
+     - this commit
+     - global route
+     - +10.3
+     - 0
+     - +10.3
+     - 0
+     - 
+     - 13,199
+     - 42,796 synthesized
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -25,13 +25,13 @@ R15 (`runs/r15_trial_850.rst`) took release 1.2's RTL through global route at 1.
 
 | Target | 800 MHz grade | 850 MHz grade | Result at 800 MHz (R14) | Result at 850 MHz |
 |---|---|---|---|---|
-| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +6.9 ps in func, +5.41 ns in shift | -28.1 ps at global route (trial R15), not yet routed |
+| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +6.9 ps in func, +5.41 ns in shift | +10.3 ps at global route (R16), not yet routed |
 | Port budgets: redirect and `pred_ready` in, update in, predictions out, other ports | 600, 650, 450, 650 ps | 565, 612, 425, 612 ps | met | not yet routed |
 | Hold, 10 ps uncertainty | met at every corner | same | +7.2 ps in func and shift at FF | not yet routed |
 | Function of the final netlist | the bench passes on every netlist | same | 24 of 24 gate-level runs pass | not yet built |
 | Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 | 1,000 | 1,000 in RTL simulation at 1.176 ns |
 | L2 hit to fetch redirect | at most 5 cycles | same | 4 | 4 in RTL simulation at 1.176 ns |
-| Cells | about 50,000 estimated | same | 46,945 in the final database | 43,529 synthesized at 1.176 ns |
+| Cells | about 50,000 estimated | same | 46,945 in the final database | 42,796 synthesized at 1.176 ns (R16) |
 | Outline | die 175.878 x 140.670 um | same | kept | kept (fixed in the flow settings) |
 | Pins and pin order | as planned | release 1.2's | as planned | not yet built (own check `check-abstract`) |
 | SLVT share | at most 35% | same | 17.6% | not yet routed |
@@ -131,12 +131,17 @@ of 22 GB, and its sign-off run with the own checks took another 35 minutes.
 - Trial at 1.176 ns (R15): synthesis, placement with scan, the clock tree and global route, with
   the path-group table beside R12's routed slack less 74 ps, the worst paths and the layout
   pictures.
+- First restructuring (R16, `runs/r16_update_head.rst`): the update unit's oldest packet sits in
+  a fixed head register with its L1 set decoded at the port, and the queue's valid bits leave the
+  entries' clock gates. Both configurations pass every function group on it.
 
 ## Open
 
-- Release 2.0 layout: the closure of each failing path group, the full flow, both sign-off runs
-  and the release run. The trial R15 at 1.176 ns ends global route at -28.1 ps (97 L1 clock-gate
-  enables, all from the update unit's read pointer), with the loop at +56.4 ps.
+- Release 2.0 layout: detailed routing, the ECO stage, both sign-off runs and the release run.
+  The trial R15 at 1.176 ns ended global route at -28.1 ps (97 L1 clock-gate enables, all from
+  the update unit's read pointer). R16's restructuring of the update buffer and the queue's
+  valid bits ends global route at +10.3 ps with no failing group, where R12 (release 1.1) stood
+  at 1.25 ns before it lost 31 ps in routing.
 - Blocks fetched during the sweep that turns L2 lookups on are updated after it with no L2 way
   and can leave a second copy of their branch, as after invalidate-all. The design removes such
   copies as it removes any duplicate, but the bench measures the copies only with fetch held
