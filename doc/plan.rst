@@ -469,8 +469,10 @@ between global route (+10.2 ps) and the routed, extracted database (-21.0 ps bef
 swaps), so even the global-route figures flatter the routed result.
 
 We start with a trial of the folded RTL at 1.176 ns through the clock tree and global route
-(run R15, in progress). Its record gives the worst slack of each path group beside R12's routed
-slack of the same group less 74 ps, so that the groups are ranked by what routing will leave.
+(run R15). Its record gives the worst slack of each path group beside R12's routed slack of the
+same group less 74 ps, so that the groups are ranked by what routing will leave. R15 ended
+global route at -28.1 ps, and every failing endpoint was an L1 gate enable reached from the
+read pointer of the update unit's input buffer.
 
 .. list-table::
    :header-rows: 1
@@ -509,6 +511,14 @@ Each group that misses is then fixed at its cause, in this order:
 #. Useful skew, only on named endpoints outside the loop and within the 80 ps skew target
    (62.4 ps at SS in R12). Hold at FF in both modes is checked in the same step, since a later
    leaf cuts the hold of the scan links into it (+7.2 ps in R12 and R14).
+
+So far this has asked for one RTL change (run R16). The update unit keeps its oldest packet in
+a fixed head register, with the packet's L1 set decoded at the port and registered beside it,
+so the decode and every compare on the processed block start at a register. The hit queue's
+valid bits run on the free clock with a data enable, so only an insert opens an entry's gate,
+and a removal by a queue move or an update reaches a flip-flop input instead. Global route then
+ended at +10.3 ps. Opening every queue gate on any insert and registering the refill's L1 sets
+(run R17) cost 621 cells and left global route at -2.2 ps, so it was withdrawn.
 
 Note that R03 tried a broader form of the gate-enable change, with every L1 and queue gate
 opened on any possible write, and withdrew it because it cost 8,147 cells. The outline is

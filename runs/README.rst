@@ -339,7 +339,7 @@ estimate. Each run has a short record beside this page.
      - 13,353
      - 43,529 synthesized
    * - R16 the update buffer's head in a fixed register with its L1 set, queue valid bits on the free clock; global route at 1.176 ns
-     - this commit
+     - f0cf2ce
      - global route
      - +10.3
      - 0
@@ -348,6 +348,16 @@ estimate. Each run has a short record beside this page.
      - 
      - 13,199
      - 42,796 synthesized
+   * - R17 queue gates opened on every insert and registered refill sets, on R16's RTL (withdrawn: the update's drop term reached all 16 queue gates, 621 more cells)
+     - f0cf2ce with the change in a copy
+     - global route
+     - -2.2
+     - -8.1
+     - +6.5
+     - 0
+     - 
+     - 13,404
+     - 43,417 synthesized
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with
