@@ -13,17 +13,3 @@ kalonji_btb,setup_slack_ns,0.006952
 kalonji_btb,synth_cells,43334
 kalonji_btb,timed_endpoints,40812
 kalonji_btb,wire_length_um,434213
-kalonji_btb_l2_enable,bench_l2_redirect_cycles,4
-kalonji_btb_l2_enable,bench_predictions_per_kcycle,1000
-kalonji_btb_l2_enable,cell_area_um2,7743.13
-kalonji_btb_l2_enable,core_area_um2,24061.7
-kalonji_btb_l2_enable,die_area_um2,24740.8
-kalonji_btb_l2_enable,excepted_endpoints,0
-kalonji_btb_l2_enable,exceptions,2
-kalonji_btb_l2_enable,hold_slack_ns,0.007155
-kalonji_btb_l2_enable,period_ns,1.25
-kalonji_btb_l2_enable,power_mw,42.4123
-kalonji_btb_l2_enable,setup_slack_ns,0.006871
-kalonji_btb_l2_enable,synth_cells,43521
-kalonji_btb_l2_enable,timed_endpoints,40816
-kalonji_btb_l2_enable,wire_length_um,434366
