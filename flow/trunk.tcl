@@ -43,13 +43,15 @@ proc trunk_add_obstacle {layer x1 y1 x2 y2 owner} {
 }
 
 # Two rectangles closer than dx apart side by side in x, dy in y, or corner apart diagonally
+# The corner rule is met only when the gap in x or in y reaches the spacing: sign-off's checker
+# flagged two stacks 37 nm apart in x and 24 nm in y on M4, 44.2 nm apart diagonally (R19).
 proc trunk_too_close {x1 y1 x2 y2 ox1 oy1 ox2 oy2 dx dy corner} {
     set gap_x [expr {max($ox1 - $x2, $x1 - $ox2)}]
     set gap_y [expr {max($oy1 - $y2, $y1 - $oy2)}]
     if {$gap_x < 0 && $gap_y < 0} { return 1 }
     if {$gap_x < 0} { return [expr {$gap_y < $dy}] }
     if {$gap_y < 0} { return [expr {$gap_x < $dx}] }
-    return [expr {hypot($gap_x, $gap_y) < $corner || ($gap_x < $dx && $gap_y < $dy)}]
+    return [expr {max($gap_x, $gap_y) < $corner || ($gap_x < $dx && $gap_y < $dy)}]
 }
 
 proc trunk_blocked {layer x1 y1 x2 y2 owner} {

@@ -358,6 +358,16 @@ estimate. Each run has a short record beside this page.
      - 
      - 13,404
      - 43,417 synthesized
+   * - R18 registered refill sets alone on R16's RTL: the global-route stage stopped when legalization could not place one repair buffer (DPL-0036 on ``wire9594``), after the initial global route at -45.4 ps
+     - f0cf2ce with the change in a copy
+     - global route (stopped)
+     - -45.4 (before repair)
+     - -2,680.7
+     - -0.7
+     - 
+     - 
+     - 13,251
+     - 
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

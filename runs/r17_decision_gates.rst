@@ -42,4 +42,7 @@ that term now opens all 16 gates:
 
 Synthesis also gave 621 more cells than R16, and the placed area grew by 204 um2. Global route
 ended at -2.2 ps against R16's +10.3 ps, so the attempt was withdrawn and R16's RTL stays.
-The registered refill sets alone are being tried in R18.
+The registered refill sets alone were tried next (R18, in a copy of f0cf2ce). Its initial
+global route came out at -45.4 ps, and the global-route stage then stopped because legalization
+could not place one of its repair buffers (``DPL-0036`` on ``wire9594``). R16's routed
+database had closed by then (R19), so the attempt was not repeated.
