@@ -255,8 +255,8 @@ Release 2.0 review
 
 The plan for release 2.0 (the plan's section "Release 2.0: the 850 MHz grade") was worked
 through the same way, against the requirements, the interface and R12's and R14's reports. Five
-faults could be shown, and the plan carries each fix. Release 2.0 has no final database yet and
-the trial run R15 is in progress, so no row has a result yet.
+faults could be shown, and the plan carries each fix. The results come from the trial R15, the
+restructuring R16 and the final database of R19.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +292,11 @@ the trial run R15 is in progress, so no row has a result yet.
        relieved by a wider gate enable built from registered terms, with a data enable on the
        written set.
      - ``+test=review_loop`` and ``+test=reset``, and the path table before and after the
-       change (trial run R15, then later runs). The change is not written yet.
-     - not run yet
+       change (trial run R15, then R16 and R19)
+     - The change that R15 called for (R16) registers neither term: it moves the update's
+       block into a fixed head register and takes the queue's removals off its gates. Both
+       bench runs pass in both configurations; the L1 gate enables went from -28.1 ps (R15)
+       to +13.1 ps at global route (R16) and +5.6 ps on the final database (R19)
    * - F3
      - Moving the loop next to the SRAM address pins pulls the padded flip-flop array out of
        the west third into the corridor's channel. The same-cycle paths from the redirect
@@ -302,11 +305,10 @@ the trial run R15 is in progress, so no row has a result yet.
      - The loop stays clustered in the west third beside the fetch and redirect pins. The SRAM
        address copy of ``fetch_addr_q`` carries the address to the banks.
      - pictures of the trial and the final layout, and the port groups' slack at SS in the
-       group table. Trial run R15 has them at global route; the final database is not built
-       yet.
-     - R15: the loop is in the west third beside the fetch and redirect pins, and the port
-       groups pass at global route (redirect and ``pred_ready`` +106.5 ps, predictions out
-       +506.8 ps)
+       group table (R15 at global route, R19 on the final database)
+     - R15 and R16: the loop is in the west third beside the fetch and redirect pins. The port
+       groups pass (redirect and ``pred_ready`` +106.5 ps at R15's global route, +55.9 ps on
+       R19's final database; predictions out +508.8 ps)
    * - F4
      - A trial that stops at placement ranks the groups wrongly. The clock-gate copies that end
        the worst path only appear with the clock tree, and R12 lost 31 ps between global
@@ -326,5 +328,6 @@ the trial run R15 is in progress, so no row has a result yet.
        named endpoints outside the loop, and hold at FF in both modes is checked in the same
        step.
      - the project's clock-tree check at SS, TT and FF, and hold in both modes at FF, both on
-       the final database of release 2.0, which is not built yet
-     - not run yet
+       the final database of release 2.0 (R19)
+     - No useful skew was used, and the loop closed at +42.1 ps. Skew 49.5, 44.5 and 42.0 ps
+       at SS, TT and FF; hold at FF +10.1 ps in func and +9.5 ps in shift (R19)

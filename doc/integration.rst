@@ -11,11 +11,8 @@ The function is release 1.2's, which added the L2 lookup enable to release 1.1 (
 "Channels"). The two grades have the same function, ports, pins and outline, and differ only in
 the clock period and the port budgets.
 
-Release 2.0 has no database yet, so the figures on this page still come from run R12, the
-database of release 1.1 (flow scripts of 7ea0758), and from run R14, release 1.2, which added
-the L2 lookup enable to that database as 11 cells. Sign-off passes both databases at 800 MHz,
-and R14's timing, clock, power and IR figures are R12's within 0.4 ps of slack. No figure on
-this page has been measured at 850 MHz yet.
+Figures on this page come from run R19, the release 2.0 database built in the working
+checkout at 5bfdf9d, on sign-off's extraction. Sign-off passes that database at both grades.
 
 Speed grades
 ------------
@@ -55,9 +52,10 @@ Views
 ``make views`` builds every view from the final database (``build/flow/6_final.odb``) into
 ``build/views/``. ``make update-views`` copies the abstract, the timing models and the
 constraints into the committed folder ``views/``, and ``make signoff`` builds the views again
-so that sign-off can hold the committed copies equal to them. Release 2.0's views are not built
-yet, since its database does not exist. Release 1.1's views stay at commit f3dc6f7 under
-``views/``, and release 1.2's at commit 1133ad8 under ``views/l2_enable/``.
+so that sign-off can hold the committed copies equal to them. The two grades' timing models
+differ only in their library name, because a model holds the block's own arcs, which do not
+depend on the clock period; the grade is in the functional SDC. Release 1.1's views stay at
+commit f3dc6f7 under ``views/``, and release 1.2's at commit 1133ad8 under ``views/l2_enable/``.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +208,7 @@ Clock and reset
 
 ``clk`` enters on M6 at the middle of the west edge and is the core clock, at 850 or 800 MHz.
 The block has no other clock and no crossing. Its tree reaches every flip-flop and SRAM clock
-pin with the insertion delay and skew below, measured in R12 on extracted wires by the
+pin with the insertion delay and skew below, measured in R19 on extracted wires by the
 project's clock script. The tree does not depend on the grade. The timing models count their
 arcs from the ``clk`` pin.
 
@@ -221,14 +219,14 @@ arcs from the ``clk`` pin.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 279.1
-     - 62.4
+     - 269.4
+     - 49.5
    * - TT
-     - 204.2
-     - 47.1
+     - 203.8
+     - 44.5
    * - FF
-     - 163.9
-     - 38.8
+     - 168.1
+     - 42.0
    * - limit
      - 350
      - 80
@@ -301,19 +299,19 @@ the chip's supply to these pins, so the chip budget must hold both.
    * - Figure
      - Requirement
      - Block
-   * - static drop, worst rail
+   * - static drop, worst rail, with the 850 MHz power
      - 3% of the supply on each rail
-     - 1.67% (VSS), 0.87% (VDD)
+     - 1.27% (VSS), 1.09% (VDD)
    * - power on the workload at TT
      - recorded
-     - 42.4 mW
+     - 43.8 mW at 850 MHz, 42.2 mW at 800 MHz
 
 Test
 ----
 
 In scan shift ``scan_en`` is high, every clock gate is open and the SRAM chip enables are held
 low, so shifting never writes the L2. The shift clock is 100 MHz (10 ns). There are eight
-chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,173 or 1,174 flip-flops each.
+chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,178 or 1,179 flip-flops each.
 
 Every flip-flop is an SDFH, which has only an inverted output, so each flip-flop inverts the
 bit that it passes on. A chain therefore inverts when it holds an odd number of flip-flops and

@@ -7,41 +7,44 @@ late second-level hits, and an update unit trains both levels from completion. I
 a flat hard macro on ASAP7 at SS (0.63 V, 100 C), and from release 2.0 one layout serves two
 speed grades, 850 MHz and 800 MHz.
 
-![Routed design of release 1.2 (R14): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r14_routed.png)
+![Routed design of release 2.0 (R19): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r19_routed.png)
 
-**Release 2.0 is in progress and not signed off.** It closes the block at 850 MHz (1.176 ns) and
-signs the same final database off at 800 MHz, with release 1.2's function cycle for cycle. Main
-now holds release 1.2's function in `rtl/` and `tb/` (the bench is the locked one), and both
-sign-off configurations pass their function groups on it: `kalonji_btb_850` and `kalonji_btb`
-(lock, design, bench, mutants and coverage). No release 2.0 layout exists yet, so `make signoff`
-on main does not pass, and the committed views of releases 1.1 and 1.2 stay at their commits.
-The picture above and the 800 MHz results below are release 1.2's (run R14).
+**Release 2.0 closes the block at 850 MHz and signs the same layout off at 800 MHz.** Its
+function is release 1.2's, cycle for cycle, with the locked bench; the outline, pins and pin order
+are release 1.2's too. One RTL restructuring inside the existing cycle boundaries was needed
+(run R16): the update unit keeps its oldest packet in a fixed head register with its L1 set
+decoded at the port, and the hit queue's valid bits leave the entries' clock gates. In the
+working checkout, R16's RTL went through the whole flow (run R19, `runs/r19_full_flow_850.rst`),
+and `make signoff` gave SIGNOFF PASS for `kalonji_btb_850` and for `kalonji_btb` on the one final
+database, with every project check passing and the DFM hand-off report clean. The release run
+from a fresh clone (R20) is in progress, so release 2.0 has no release commit yet.
 
 ## Targets and results
 
-The 800 MHz results are those of release 1.2 (run R14, the ECO database of 1133ad8, on
-sign-off's extraction). No 850 MHz figure has been measured on a routed database yet. The trial
-R15 (`runs/r15_trial_850.rst`) took release 1.2's RTL through global route at 1.176 ns.
+Results are from run R19 (commit 5bfdf9d, built in the working checkout), on sign-off's
+extraction where timing is concerned.
 
-| Target | 800 MHz grade | 850 MHz grade | Result at 800 MHz (R14) | Result at 850 MHz |
-|---|---|---|---|---|
-| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +6.9 ps in func, +5.41 ns in shift | +10.3 ps at global route (R16), not yet routed |
-| Port budgets: redirect and `pred_ready` in, update in, predictions out, other ports | 600, 650, 450, 650 ps | 565, 612, 425, 612 ps | met | not yet routed |
-| Hold, 10 ps uncertainty | met at every corner | same | +7.2 ps in func and shift at FF | not yet routed |
-| Function of the final netlist | the bench passes on every netlist | same | 24 of 24 gate-level runs pass | not yet built |
-| Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 | 1,000 | 1,000 in RTL simulation at 1.176 ns |
-| L2 hit to fetch redirect | at most 5 cycles | same | 4 | 4 in RTL simulation at 1.176 ns |
-| Cells | about 50,000 estimated | same | 46,945 in the final database | 42,796 synthesized at 1.176 ns (R16) |
-| Outline | die 175.878 x 140.670 um | same | kept | kept (fixed in the flow settings) |
-| Pins and pin order | as planned | release 1.2's | as planned | not yet built (own check `check-abstract`) |
-| SLVT share | at most 35% | same | 17.6% | not yet routed |
-| Skew, insertion delay | 80 ps, 350 ps | same | 62.4 ps, 279.1 ps at SS | not yet routed |
-| Clock trunks on M6 and M7, corridor free, padding | DFM report clean | same | clean | not yet routed |
-| Routing, DRC, LVS | clean | same | clean | not yet routed |
-| Static IR drop | 3% per rail | same | 1.67% on VSS, 0.87% on VDD | not yet routed |
-| Power on the workload at TT | recorded | recorded | 42.4 mW | not yet routed |
-| Scan shift, eight chains | passes | same | passes | not yet built |
-| Four-state reset | no unknown control output | same | passes | passes on the RTL |
+| Target | 800 MHz grade | 850 MHz grade | Result |
+|---|---|---|---|
+| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +5.6 ps at 1.176 ns, +79.6 ps at 1.25 ns; shift +5.45 ns |
+| Port budgets: redirect and `pred_ready` in, update in, predictions out, other ports | 600, 650, 450, 650 ps | 565, 612, 425, 612 ps | met in both grades (redirect and `pred_ready` group +55.9 ps at 850 MHz) |
+| Hold, 10 ps uncertainty | met at every corner | same | +10.1 ps in func and +9.5 ps in shift at FF |
+| Function of the final netlist | the bench passes on every netlist | same | 24 of 24 gate-level runs pass; the final netlist is equivalent to the RTL |
+| Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 | 1,000 (bench `+test=workload`) |
+| L2 hit to fetch redirect | at most 5 cycles | same | 4 (bench `+test=l2_override`) |
+| Cells | about 50,000 estimated | same | 42,788 synthesized, 45,480 in the final database |
+| Outline, pins and pin order | die 175.878 x 140.670 um, release 1.2's pins | same | kept (floorplan check, `check-abstract`) |
+| Keep-out, pin edges, macro rows, corridor blockage | as planned | same | floorplan check passes on the final database |
+| SLVT share | at most 35% | same | 22.8% (10,354 of 45,480 cells) |
+| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | same | 49.5 ps and 269.4 ps at SS (44.5 and 203.8 at TT, 42.0 and 168.1 at FF) |
+| Signal slew | Liberty limit, 320 ps | same | worst 290 ps at SS, 305 ps at FF |
+| Clock trunks on M6 and M7, corridor free, padding | DFM report clean | same | clean, all 111 trunk nets on the rule |
+| Routing, DRC, LVS | clean | same | 0 router markers; routing, DRC and LVS pass |
+| Static IR drop | 3% per rail | same | 1.27% on VSS, 1.09% on VDD with the 850 MHz power (SRAM power an estimate) |
+| Power on the workload at TT | recorded | recorded | 43.8 mW at 850 MHz (SRAMs 35.5 mW, an estimate) |
+| Scan shift through every chain | eight chains | same | passes, 1,178 or 1,179 flops a chain |
+| Four-state reset | no unknown control output | same | passes on the RTL, the synthesized and the final netlist |
+| Function sign-off | lock, design, bench, mutants, coverage | same | passes in both configurations (coverage 100% of lines, 99.4% of branches) |
 
 ## Releases
 
@@ -50,7 +53,7 @@ R15 (`runs/r15_trial_850.rst`) took release 1.2's RTL through global route at 1.
 | 1.0 | 181fc6e | R08 (`runs/r08_release.rst`) | first release, 800 MHz; the DFM report's clock-trunk rule open | clone, `git checkout 181fc6e`, `make signoff` |
 | 1.1 | f3dc6f7 | R12 (`runs/r12_release.rst`) | 800 MHz, signed off, DFM report clean | clone, `git checkout f3dc6f7`, `make signoff` |
 | 1.2 | 1133ad8 | R14 (`runs/r14_eco_l2_enable.rst`) | release 1.1 with the L2 lookup enable, an ECO of 11 cells on its routed database, signed off | clone, `git checkout 1133ad8`, `make signoff` (R14 ran `make views` at 344750b first, with the same release 1.1 files) |
-| 2.0 | not yet | | release 1.2's function at 850 MHz and 800 MHz from one layout | |
+| 2.0 | not yet (R20 in progress at 5bfdf9d) | R19 in the working checkout | release 1.2's function at 850 MHz and 800 MHz from one layout | clone, `make signoff` |
 
 A rebuild of an older release starts from an empty build folder and reproduces its layout and
 its sign-off. Its lock group compares the project with today's locked limits and bench, which
@@ -121,33 +124,38 @@ of 22 GB, and its sign-off run with the own checks took another 35 minutes.
 
 - Release 2.0 sources: release 1.2's function folded into `rtl/` and `tb/` (the bench equals the
   locked copy), and release 1.2's patch, ECO stage, configuration and views removed from main.
-  Both configurations pass lock, design, bench, mutants (30 and 20 drawn) and coverage on it.
 - Constraints by mode and grade: one functional SDC with the grade's period and budgets, one
   shift SDC; a design description and a sign-off configuration for each grade, with the layout
   part shared.
-- Own check of the abstract against release 1.2's outline, pins and pin order, seen to fail on a
-  moved pin (`make check-abstract-bad`); not yet run on a release 2.0 abstract.
-- Design review rows F1 to F5 of the release 2.0 plan are in the design review page.
-- Trial at 1.176 ns (R15): synthesis, placement with scan, the clock tree and global route, with
-  the path-group table beside R12's routed slack less 74 ps, the worst paths and the layout
-  pictures.
-- First restructuring (R16, `runs/r16_update_head.rst`): the update unit's oldest packet sits in
-  a fixed head register with its L1 set decoded at the port, and the queue's valid bits leave the
-  entries' clock gates. Both configurations pass every function group on it.
+- Trial at 1.176 ns (R15) with the path-group table beside R12's routed slack less 74 ps: only
+  the L1 clock-gate enables failed (-28.1 ps), all from the update unit's read pointer.
+- Restructuring (R16): the update unit's oldest packet in a fixed head register with its L1 set,
+  and the queue's valid bits off the entries' gates; global route went to +10.3 ps. Both
+  configurations pass every function group on it. A second change (R17) was withdrawn, and a
+  third (R18) stopped at global route.
+- Full flow at 850 MHz (R19): the clock trunk planner now keeps corners by the checker's rule,
+  after sign-off found one corner-spacing error between two trunk stacks. SIGNOFF PASS for
+  `kalonji_btb_850` and `kalonji_btb` on one database, every own check passing, DFM report clean.
+  No useful skew was needed; 163 cells went to SLVT (0.7% more leakage at SS).
+- Views of release 2.0: one abstract, netlist, GDS and SPEF; a functional SDC and three Liberty
+  models for each grade. The two grades' Liberty models differ only in their library name, since
+  a timing model holds the block's own arcs, which do not depend on the period.
+- Own check of the abstract against release 1.2's outline, pins and pin order, which passes on
+  release 2.0's abstract and fails on a moved pin.
+- Design review rows F1 to F5 are answered in the design review page.
 
 ## Open
 
-- Release 2.0 layout: detailed routing, the ECO stage, both sign-off runs and the release run.
-  The trial R15 at 1.176 ns ended global route at -28.1 ps (97 L1 clock-gate enables, all from
-  the update unit's read pointer). R16's restructuring of the update buffer and the queue's
-  valid bits ends global route at +10.3 ps with no failing group, where R12 (release 1.1) stood
-  at 1.25 ns before it lost 31 ps in routing.
+- The release run of 2.0 (R20): one `make signoff` in a fresh clone of 5bfdf9d beside the
+  project checkout, then `--release` for both configurations.
 - Blocks fetched during the sweep that turns L2 lookups on are updated after it with no L2 way
   and can leave a second copy of their branch, as after invalidate-all. The design removes such
   copies as it removes any duplicate, but the bench measures the copies only with fetch held
   during that sweep.
+- The global-route stage can stop when legalization cannot place a repair buffer (R18,
+  `DPL-0036` on one buffer); it did not happen on R16's RTL.
 - The ECO stage's marker route with its whole-die fallback has not yet run after a real
   DRT-1231 on one database (R11 and R13 tried the two halves apart), and during the resize
   step's fallback the stopped session holds about 20 GB beside a whole-die route of up to 23 GB.
-- CI time: the 20-minute aim held on the host that built R12 (588 to 987 s) but not on earlier
-  hosts (1,071 to 1,503 s); most of it is global placement and synthesis.
+- CI time: `.ci/run` passed in 995 s in a fresh clone of bcd1f45 with an empty HOME while a
+  detailed route and a sign-off run shared the machine; earlier hosts took up to 1,503 s.
