@@ -58,7 +58,16 @@ The route stage and everything after it ran again on the same global-route datab
    SIGNOFF PASS kalonji_btb: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 At 800 MHz the same database has +79.6 ps of setup slack at SS, the same hold, and 42.2 mW on the
-workload at TT. The record check was not applicable in these runs, since ``--record`` wrote the
+workload at TT, with 1.20% of static drop on VSS and 1.03% on VDD. Its worst paths are the
+850 MHz grade's. Functional setup slack is 74 ps larger on internal paths and 36 ps larger on
+the paths from ``rst_n``, whose budget moves by 38 ps between the grades:
+
+.. code-block:: text
+
+   setup func  SS  +79.6 ps   u_update.update_set[19] -> u_l1.g_way[1].g_set[8].u_gate.u_icg_copy5/ENA
+   setup func  TT  +198.5 ps  rst_n -> u_l1.g_way[1].g_set[8].u_gate.u_icg_copy5/ENA
+   setup func  FF  +253.6 ps  rst_n -> u_l1.g_way[1].g_set[8].u_gate.u_icg_copy5/ENA
+   hold  func  SS, TT, FF and shift at every corner: the same paths and slack as at 850 MHz The record check was not applicable in these runs, since ``--record`` wrote the
 figures to ``runs/signoff.csv``.
 
 The threshold swaps raised the leakage reported by the flow's libraries from 1.962 to 1.977 mW
