@@ -160,55 +160,34 @@ Timing budget
 
 At SS the 1.25 ns cycle leaves about 1,000 ps of logic once clock-to-output (about 70 ps for a
 loaded flip-flop), scan flip-flop setup (about 40 ps), 40 ps of uncertainty and 5% derate are
-taken off. The 1.176 ns cycle is 74 ps shorter, and after derate that costs the logic about
-70 ps, so about 930 ps are left. The loop was estimated at 1.25 ns as in the first column
-below. The second column is its budget at 1.176 ns, with the saving that we expect from each
-change of the release 2.0 work (see "Release 2.0: the 850 MHz grade"). Both columns are
-estimates until the trial run R15 gives the loop's slack through global route.
+taken off. The loop was estimated as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - 1.25 ns (ps)
-     - 1.176 ns (ps)
-     - Change at 1.176 ns
+     - ps
    * - index fanout from the replicated register
      - 150
-     - 150
-     -
    * - 16-to-1 read mux
      - 150
-     - 150
-     -
    * - tag compare
      - 200
-     - 190
-     - a copy of the hit compare placed beside the select
    * - hit, type and counter
      - 100
-     - 90
-     - the latest term moved to the last gate
    * - select fanout and next-address mux
      - 150
-     - 120
-     - one-hot selects
    * - next index
      - 80
-     - 80
-     -
    * - wires and repair
      - 170
-     - 150
-     - the loop held in the west third, beside the fetch and redirect pins
-   * - total
-     - 1,000
-     - 930
-     -
 
-Useful skew cannot help the loop, because it launches and captures at the same registers. Any
-shortfall against the second column is therefore made up by threshold swaps within the SLVT
-share, not by the clock tree.
+The 1.176 ns cycle of the 850 MHz grade is 74 ps shorter, and after derate that leaves about
+930 ps, so the estimate kept only about 100 ps for wires and repair. The measured loop had more
+room than the estimate: it closed at +42.1 ps on the final database at 1.176 ns (run R19) with
+no change to its logic. Useful skew cannot help the loop, because it launches and captures at
+the same registers, so a shortfall there would have been made up by restructuring and
+threshold swaps.
 
 Port budgets count from the mean clock arrival at the registers. Inputs are registered at
 the port, except ``pred_ready``, which pops the output buffer in the same cycle, and ``rst_n``,
@@ -518,7 +497,10 @@ so the decode and every compare on the processed block start at a register. The 
 valid bits run on the free clock with a data enable, so only an insert opens an entry's gate,
 and a removal by a queue move or an update reaches a flip-flop input instead. Global route then
 ended at +10.3 ps. Opening every queue gate on any insert and registering the refill's L1 sets
-(run R17) cost 621 cells and left global route at -2.2 ps, so it was withdrawn.
+(run R17) cost 621 cells and left global route at -2.2 ps, so it was withdrawn. R16's RTL then
+went through routing, where it lost 34 ps as R12 had lost 31, and the ECO stage's threshold
+swaps (163 cells to SLVT) closed it at +5.6 ps on sign-off's extraction (run R19). No useful skew
+was used, and no group is pending.
 
 Note that R03 tried a broader form of the gate-enable change, with every L1 and queue gate
 opened on any possible write, and withdrew it because it cost 8,147 cells. The outline is
