@@ -378,6 +378,16 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,199
      - 45,480
+   * - R20 release 2.0: ``make signoff`` in a fresh clone of 5bfdf9d, SIGNOFF PASS of ``kalonji_btb_850`` and ``kalonji_btb`` with the lock group, both ``--release`` runs pass; the same final DEF as R19
+     - 5bfdf9d
+     - sign-off run
+     - +5.6 (+79.6 at 800 MHz)
+     - 0
+     - +9.5 (shift at FF)
+     - 0
+     - 0
+     - 13,199
+     - 45,480
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with
