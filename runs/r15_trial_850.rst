@@ -125,7 +125,28 @@ Nearly all of it starts at the read pointer of the update unit's input buffer. T
   1282.9  required, after 40 ps of uncertainty and 54.2 ps of gate setup
    -28.1  slack
 
-The pointer selects the head packet from the two buffer entries, and the selected block fans out
+The two other failing groups end at queue gate enables. The L2 group's path compares the
+decision's pair with the queue's blocks to choose the insert's entry, and the update group's
+path is the update's removal compare on the same gates:
+
+.. code-block:: text
+
+   255.5  u_decide.decision_pair[10]/CLK
+   382.7  u_decide.decision_pair[10]/QN       127.2 (149.5 ps slew)
+   593.5  _58736_/Y (XNOR2x2)                   pair compare, after two buffers
+   864.7  _60281_/Y (AOI21x1)                   entry choice
+  1282.8  u_queue.g_entry[12].u_gate.u_icg_copy1/ENA
+  1279.5  required (gate clock at 188.2 ps, 54.1 ps of gate setup)
+    -3.3  slack
+
+   281.5  u_update.read_pointer_q/CLK
+   443.0  place7758/Y (BUFx10, fanout 83)       pointer fanout to the buffer select
+   684.3  _41726_/Y (XNOR2x2)                   removal compare
+  1281.1  u_queue.g_entry[6].u_gate.u_icg_copy6/ENA
+  1275.9  required (gate clock at 189.7 ps, 59.3 ps of gate setup)
+    -5.2  slack
+
+In the worst path, the pointer selects the head packet from the two buffer entries, and the selected block fans out
 to the L1's update compare port, the queue's removal compare, the allocation record and the
 pseudo-LRU set. So 310 ps pass between the pointer's output and the first gate of the compare.
 The compare's result then picks the write way and opens the entry's clock gate, whose check is
