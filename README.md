@@ -161,5 +161,6 @@ runs and the own checks.
 - The ECO stage's marker route with its whole-die fallback has not yet run after a real
   DRT-1231 on one database (R11 and R13 tried the two halves apart), and during the resize
   step's fallback the stopped session holds about 20 GB beside a whole-die route of up to 23 GB.
-- CI time: `.ci/run` passed in 995 s in a fresh clone of bcd1f45 with an empty HOME while a
-  detailed route and a sign-off run shared the machine; earlier hosts took up to 1,503 s.
+- CI time: `.ci/run` passed in 645 s in a fresh clone of f56449c with an empty HOME on an idle
+  machine, and in 995 s in one of bcd1f45 while a detailed route and a sign-off run shared the
+  machine; earlier hosts took up to 1,503 s, so the 20-minute aim rests on this host.
