@@ -79,7 +79,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 
 # Power grid
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl flow/guards.tcl $(STAGE_COMMON))
+	$(call stamp,$< flow/pdn.tcl flow/guards.tcl flow/spare_grid.tcl $(STAGE_COMMON))
 
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.stamp
 	$(call run_stage,pdn)

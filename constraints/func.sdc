@@ -42,6 +42,16 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     # Flow only: scan_en is held by case analysis in both sign-off modes, so its fanout to every flop
     # and clock gate is never a setup path there, and the functional budget must not size its tree.
     set_false_path -setup -from [get_ports scan_en]
+
+    # Flow only: the spare clock gates have their enable tied high, and this OpenSTA then drops the
+    # rising edge through the gate (the tied enable makes a falling arc's condition true, which
+    # disables the unconditional rising arc). A rising case on the enable keeps the condition open,
+    # so the flow times the spare flops and repairs hold on their scan links as sign-off sees them.
+    set spare_enables [get_pins -quiet spare_*_icg0/ENA]
+    if {[llength $spare_enables]} {
+        suppress_message STA 1521
+        set_case_analysis rising $spare_enables
+    }
 }
 
 # On-chip variation

@@ -331,3 +331,64 @@ restructuring R16 and the final database of R19.
        the final database of release 2.0 (R19)
      - No useful skew was used, and the loop closed at +42.1 ps. Skew 49.5, 44.5 and 42.0 ps
        at SS, TT and FF; hold at FF +10.1 ps in func and +9.5 ps in shift (R19)
+
+Release 2.1 review
+------------------
+
+The plan for release 2.1 (the plan's section "Release 2.1: spare cells") was worked through
+against the flow scripts and the sign-off command's help. Five faults could be shown, and the
+plan carries each fix. The spare stage has run only by hand, through the floorplan and the power
+grid, so most results are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - dont_touch on the spare flip-flops stops scan stitching and the clock tree (ODB-0369,
+       ODB-0370), and dont_touch set before the power grid's global connect leaves the spares
+       unpowered.
+     - high
+     - Only the spare gates, tie cells and tie nets are dont_touch, set after the global
+       connect. The flip-flops and clock gate are fixed in place only.
+     - the trial through the clock tree and global route, and the spare check on its database
+     - the power grid stage holds 840 cells after its global connect; the trial has not run
+   * - G2
+     - A spare flip-flop with SE tied low loads D during shift and breaks its chain, while the
+       floorplan check and equivalence still pass.
+     - high
+     - Spare flip-flops are made after the scan swap with SE on ``scan_en``, CLK on the group's
+       gate, only D tied low, and SI and QN stitched into a chain.
+     - scan shift through every chain on the final database; the spare check's bad input with
+       a spare SE tied low
+     - open: neither the spare check nor a final database exists yet
+   * - G3
+     - An ``[[allow]]`` entry for the spares matches nothing, because the structure check counts
+       constant outputs only at the ports, and fails both configurations.
+     - medium
+     - No sign-off entry for the spares.
+     - SIGNOFF PASS of both configurations with no spare entry
+     - open: no sign-off run on a layout with spares
+   * - G4
+     - Spare flip-flops on the ungated clock add up to 45 trunk nets with via stacks at gate
+       clock pins.
+     - medium
+     - Each group's flip-flops are clocked through the group's own clock gate, enable tied high
+       and test enable on ``scan_en``.
+     - the DFM report and the routing check on the final database, with the trunk net count
+       against R19's 111
+     - open
+   * - G5
+     - Padding is first applied in the placement stage, after the spares are fixed, and the
+       detailed placer pads fixed cells too, so a compact group fails ``check_placement``.
+     - medium
+     - The spare stage leaves one free site on each side of the flip-flops, AOI22, OAI22 and
+       clock gate.
+     - placement legality at every stage, the DFM report's padding item and the spare check
+     - open: ``check_placement`` has not yet run on a database with spares

@@ -512,3 +512,52 @@ A group that still misses after three different, well-founded attempts goes into
 800 MHz sign-off of the same database must still pass. Only timing and layout items of
 ``kalonji_btb_850`` may be pending. A function item is never left open, because the 800 MHz
 grade simulates the same RTL.
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 lays the release 2.0 design out again with spare groups, so that a later change of
+function needs only metal and via masks. The RTL, constraints, outline and pins do not change.
+The floorplan does not yet call the spare stage, for the reason given at the end of this section.
+
+A group is sized for a change like release 1.2's, which needed about 19 two-input gates and one
+flip-flop. Each group holds 23 cells, all LVT in the smallest drive outside the reduced drives
+(xp and x1p) that the flow never uses:
+
+=======================  =====  ===============
+Kind                     Count  Cell
+=======================  =====  ===============
+two-input NAND           4      NAND2x1
+two-input NOR            4      NOR2x1
+inverter                 4      INVx1
+buffer                   2      BUFx2
+AOI22                    2      AOI22x1
+OAI22                    2      OAI22x1
+clock gate               1      ICGx1
+scan flip-flop           2      SDFHx1
+tie-high, tie-low        2      TIEHIx1, TIELOx1
+=======================  =====  ===============
+
+The groups stand on a grid over the core, 9 columns by 7 rows at 19.3 by 19.8 um, so that no
+logic cell is farther than about 14 um from a grid point. Points whose group would touch an
+SRAM with its 2 um halo, a pin channel or the keep-out are skipped. That leaves 42 groups, 966
+cells and 112.7 um2 (floorplan stage log of the first trial). Each group is three rows high and
+about 4 um wide, with one free site on each side of its flip-flops, AOI22, OAI22 and clock gate
+for the padding rule, because the detailed placer also pads fixed cells.
+
+The gates' inputs sit on the group's tie-low net and their outputs are open. The clock gate's
+enable is on the tie-high net and its test enable on ``scan_en``, and it clocks the group's two
+flip-flops, whose D input is tied low and whose SE is on ``scan_en``. The flip-flops are
+stitched into the chains like any other, so a used spare flip-flop is already clocked one gate
+below the cluster buffers and scanned. The gates, tie cells and tie nets are held by
+dont_touch from the power grid's global connect on. The flip-flops and the clock gate are only
+fixed in place, since the scan stitch and the clock tree rewire them. The tree stage leaves the
+spare clock gates as they are, and no SRAM is clocked from a spare gate's input net.
+
+Note that the installed OpenSTA drops the rising edge through a clock gate whose enable is
+held at 1, because the true condition of the gate's falling arc disables the unconditional
+rising arc. The flow therefore puts a rising case on the spare gates' enables (flow only, in
+the functional SDC), so that it times the spare flip-flops and repairs hold on their scan links.
+Sign-off times them without it. The tied enable pins then remain as unconstrained endpoints
+in the flow, which stop global placement's constraint guard, so the floorplan calls the spare
+stage only once that guard tells these pins apart.

@@ -52,7 +52,11 @@ proc split_group {members count} {
 }
 set group_limit 12
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+# Spare clock gates stay as placed, each with its two fixed spare flops.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { lappend gates $inst }
+}
 set copies 0
 foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]

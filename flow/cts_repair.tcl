@@ -33,7 +33,11 @@ puts [format "Register clock latency at the slow corner: %d pins, %.1f to %.1f p
 # Each SRAM joins the net into its nearest clock gate through a chain of buffers, which grows
 # until the SRAM's clock pin reaches the registers' mean latency. The chain is built of BUFx12f,
 # since the clock pin alone is 25 fF.
-set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+# A spare clock gate serves no SRAM, so that a metal change finds its input net as placed.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { lappend gates $inst }
+}
 set sram_clocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst findITerm clk] : [continue]} }]
 set chains [dict create]
 foreach pin $sram_clocks {

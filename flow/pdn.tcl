@@ -13,6 +13,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
+# Spare gates and ties held from here on
+# Tie repair, timing repair, the threshold swaps and the ECO stage must leave them as placed. The
+# spare flops and clock gates stay free, since scan stitching and the clock tree rewire them.
+source $::env(FLOW_SCRIPTS)/spare_grid.tcl
+set held 0
+foreach inst [$block getInsts] {
+    set kind [spare_kind [$inst getName]]
+    if {$kind eq "" || $kind in {flop icg}} continue
+    $inst setDoNotTouch 1
+    incr held
+    if {$kind in {tiehi tielo}} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+        }
+    }
+}
+puts "Spare cells held: $held"
+
 # Standard cell grid
 # The keep-out and the M7 corridor are routing obstructions, which the straps avoid.
 define_pdn_grid -name core -voltage_domains Core -pins $top_supply_layer

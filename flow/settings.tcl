@@ -46,6 +46,10 @@ set cap_margin 20
 # Scan
 set scan_chain_count 8
 
+# Spare groups
+# About 20 um apart, so that every logic cell lies within about 15 um of a group.
+set spare_pitch 20.0
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

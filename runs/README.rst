@@ -388,6 +388,16 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,199
      - 45,480
+   * - R21 spare groups at floorplan, by hand in the working checkout: stopped at global placement's constraint guard on the spare clock gates
+     - uncommitted, on 0d358ee
+     - global placement (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

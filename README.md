@@ -152,6 +152,20 @@ runs and the own checks.
 
 ## Open
 
+- Release 2.1 (spare cells) is in progress and not signed off. The spare stage is written
+  (`flow/spares.tcl`, `flow/spare_grid.tcl`) but the floorplan does not call it yet, so main
+  still builds release 2.0's layout and the figures above and the committed views are release
+  2.0's, from 5bfdf9d. Run by hand at floorplan, the stage placed 42 groups of 23 LVT cells on a
+  grid of about 20 um (966 cells, 112.7 um2), and the power grid stage held the 840 spare gates
+  and ties by dont_touch. Global placement with the spares then stopped on its constraint guard:
+  the installed OpenSTA drops the rising clock edge through a clock gate whose enable is tied
+  high, so the spare flip-flops were unclocked in the flow and their 84 scan links unconstrained.
+  A rising case on the spare enables (flow only, in the functional SDC) gives the flow their
+  clock, 53 ps after the gate's input, but leaves the 42 tied enable pins as unconstrained
+  endpoints, which neither a false path nor a disabled gating check removed. Not yet done: that
+  guard, the own spare check and its bad inputs, the trial through the clock tree and global
+  route, the full flow, sign-off of both grades, the spare map, the views, the release run and
+  the picture without the power layers.
 - Blocks fetched during the sweep that turns L2 lookups on are updated after it with no L2 way
   and can leave a second copy of their branch, as after invalidate-all. The design removes such
   copies as it removes any duplicate, but the bench measures the copies only with fetch held
