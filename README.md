@@ -14,7 +14,10 @@ commit 5bfdf9d, built by run R20 (`runs/r20_release.rst`): one `make signoff` in
 from an empty build folder gave SIGNOFF PASS for `kalonji_btb_850` and for `kalonji_btb` on the
 one final database, with the lock group in the same runs, every project check passing and the
 DFM hand-off report clean, and both `--release` runs passed. Later commits change documents and
-run records only. The function is release 1.2's, cycle for cycle, with the locked bench, and the
+run records, except 5f79c1e, which adds the release 2.1 spare stage without calling it and
+changes the power grid, tree and flow-only SDC lines only where spare cells exist. Without them
+those lines select nothing. A full build of 5f79c1e has not been run, so it has not been shown
+to give R19's database byte for byte. The function is release 1.2's, cycle for cycle, with the locked bench, and the
 outline, pins and pin order are release 1.2's too. One RTL restructuring inside the existing
 cycle boundaries was needed (run R16): the update unit keeps its oldest packet in a fixed head
 register with its L1 set decoded at the port, and the hit queue's valid bits leave the entries'
@@ -155,7 +158,7 @@ runs and the own checks.
 - Release 2.1 (spare cells) is in progress and not signed off. The spare stage is written
   (`flow/spares.tcl`, `flow/spare_grid.tcl`) but the floorplan does not call it yet, so main
   still builds release 2.0's layout and the figures above and the committed views are release
-  2.0's, from 5bfdf9d. Run by hand at floorplan, the stage placed 42 groups of 23 LVT cells on a
+  2.0's, from 5bfdf9d. Run by hand at floorplan (run R21, `runs/r21_spare_trial.rst`), the stage placed 42 groups of 23 LVT cells on a
   grid of about 20 um (966 cells, 112.7 um2), and the power grid stage held the 840 spare gates
   and ties by dont_touch. Global placement with the spares then stopped on its constraint guard:
   the installed OpenSTA drops the rising clock edge through a clock gate whose enable is tied
