@@ -72,7 +72,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
 
 # Floorplan
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/dfm.tcl flow/scan_swap.tcl $(STAGE_COMMON))
+	$(call stamp,$< flow/floorplan.tcl flow/dfm.tcl flow/scan_swap.tcl flow/spares.tcl flow/spare_grid.tcl $(STAGE_COMMON))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call run_stage,floorplan)
@@ -141,7 +141,7 @@ include scripts/checks.mk
 # the first failing command, so each status is caught with ||.
 SIGNOFF_OUT := build/signoff/kalonji_btb_850
 SIGNOFF_OUT_800 := build/signoff/kalonji_btb
-OWN_CHECKS := check-floorplan check-floorplan-bad check-fourstate check-fourstate-synth check-fourstate-final \
+OWN_CHECKS := check-floorplan check-floorplan-bad check-spares check-spares-bad check-fourstate check-fourstate-synth check-fourstate-final \
 	check-fourstate-bad check-scan-shift check-scan-shift-bad check-vt-share check-vt-share-bad \
 	check-clock-tree check-clock-tree-bad check-dfm check-dfm-bad check-views-bad \
 	check-abstract check-abstract-bad
@@ -211,6 +211,12 @@ $(VIEWS_WORK)/kalonji_btb.%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_
 		$(VIEWS_RUN) 2>&1 | tee $(VIEWS_WORK)/logs/views_800_$*.log
 	@if grep -n -E '^[[:space:]]*source[[:space:]]|/opt/signoff' $@; then echo "$(notdir $@) still sources a file"; exit 1; fi
 
+# Spare map: one line a spare cell, and the group table of the integration notes
+$(VIEWS_WORK)/kalonji_btb.spares.txt: $(FLOW_DIR)/6_final.odb scripts/spare_map.tcl
+	@mkdir -p $(VIEWS_WORK)/logs
+	ODB=$< MAP=$@ TABLE=$(VIEWS_WORK)/spare_map.rst $(OPENROAD) -no_init -no_splash -exit scripts/spare_map.tcl \
+		2>&1 | tee $(VIEWS_WORK)/logs/spare_map.log
+
 # Layout, netlist and parasitics, kept in the build only
 $(VIEWS_DIR)/kalonji_btb.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -227,7 +233,7 @@ $(VIEWS_DIR)/kalonji_btb.spef: $(FLOW_DIR)/6_final.odb
 # Sign-off holds each copy under views/ equal to its twin in build/views, so the header names
 # no run, date or path and a rebuild of the same database gives the same bytes.
 COMMITTED_VIEWS_DIR := views
-COMMITTED_VIEWS := kalonji_btb.lef kalonji_btb.shift.sdc \
+COMMITTED_VIEWS := kalonji_btb.lef kalonji_btb.shift.sdc kalonji_btb.spares.txt \
 	$(foreach grade,$(VIEW_GRADES),$(call view_name,$(grade)).func.sdc \
 		$(foreach corner,$(VIEW_CORNERS),$(call view_name,$(grade))_$(corner).lib))
 
@@ -239,6 +245,7 @@ $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)): $(VIEWS_DIR)/%: $(VIEWS_WORK)/% s
 update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
 	cp $^ $(COMMITTED_VIEWS_DIR)/
+	cp $(VIEWS_WORK)/spare_map.rst doc/spare_map.rst
 
 check-views-bad: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)/views

@@ -186,4 +186,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # Scan flops
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 
+# Spare groups for metal-only changes
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
 write_db $::env(FLOW_DIR)/2_floorplan.odb

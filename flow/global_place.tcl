@@ -14,9 +14,9 @@ global_placement -density $place_density -timing_driven
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# Constraint coverage
-# Unconstrained endpoints stop the flow here; names that match nothing are caught in the stage log.
-if {![check_setup -verbose]} { error "check_setup found unconstrained or unclocked logic" }
+# Constraint coverage: every check_setup item stops the flow here, except the spare clock gate enables;
+# names that match nothing are caught in the stage log.
+require_constraint_coverage
 
 # Supply connections of the repair buffers
 global_connect

@@ -1,4 +1,5 @@
-# Pictures of kalonji_btb: the routed layout and its clock nets, or global-route congestion
+# Pictures of kalonji_btb: the routed layout, its clock nets and its placement with the spare groups,
+# or global-route congestion
 
 source $::env(FLOW_SCRIPTS)/settings.tcl
 source $::env(FLOW_SCRIPTS)/dfm.tcl
@@ -15,6 +16,21 @@ if {$::env(PICTURE) eq "layout"} {
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Instances/StdCells/*" visible false
     save_image -area $die -resolution 0.1 $reports/clock_nets.png
+
+    # Placement without wires or the power grid, the spare groups highlighted
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    foreach layer {M8 M9 V7 V8} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+    set spares 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_[0-9]+_[0-9]+_[a-z]+[0-9]+$} [$inst getName]] || [string match *_pad* [$inst getName]]} continue
+        gui::highlight_inst [$inst getName] 0
+        incr spares
+    }
+    puts "Placement picture: $spares spare cells highlighted"
+    save_image -area $die -resolution 0.1 $reports/placement.png
 } elseif {$::env(PICTURE) eq "units"} {
     # Registers by unit, since flat synthesis leaves the logic cells without a unit name
     read_db [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "$::env(FLOW_DIR)/6_final.odb"}]

@@ -15,12 +15,13 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # Spare gates and ties held from here on
 # Tie repair, timing repair, the threshold swaps and the ECO stage must leave them as placed. The
-# spare flops and clock gates stay free, since scan stitching and the clock tree rewire them.
+# spare flops and clock gates stay free, since scan stitching and the clock tree rewire them, and the
+# padding fillers need no hold.
 source $::env(FLOW_SCRIPTS)/spare_grid.tcl
 set held 0
 foreach inst [$block getInsts] {
     set kind [spare_kind [$inst getName]]
-    if {$kind eq "" || $kind in {flop icg}} continue
+    if {$kind eq "" || $kind in {flop icg pad}} continue
     $inst setDoNotTouch 1
     incr held
     if {$kind in {tiehi tielo}} {

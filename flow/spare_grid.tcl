@@ -53,6 +53,19 @@ proc spare_masters {} {
     return $masters
 }
 
+# Filler for the padding sites of a group: the one-site LVT filler
+# The detailed placer keeps padding only round the cells it moves, so each padding site of a fixed
+# spare cell holds a fixed filler, named spare_<row>_<column>_pad<n>.
+proc spare_pad_master {} {
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match FILLER*_ASAP7_75t_L [$master getName]] && [$master getWidth] == $site} { return $master }
+        }
+    }
+    error "no one-site LVT filler for the spare padding sites"
+}
+
 # Kind of a spare cell name such as spare_3_4_nand2
 proc spare_kind {name} {
     if {![regexp {^spare_[0-9]+_[0-9]+_([a-z]+)[0-9]+$} $name -> kind]} { return "" }

@@ -5,6 +5,8 @@ source $::env(FLOW_SCRIPTS)/spare_grid.tcl
 set block [ord::get_db_block]
 set masters [spare_masters]
 dict for {kind master} $masters { puts "Spare $kind: [$master getName]" }
+set pad_master [spare_pad_master]
+puts "Spare padding filler: [$pad_master getName]"
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -69,6 +71,7 @@ set exclusions [spare_exclusions $macro_halo]
 set groups 0
 set skipped {}
 set cell_count 0
+set pad_count 0
 set spare_area 0
 foreach point [spare_grid_points $spare_pitch] {
     lassign $point grid_row grid_column point_x point_y
@@ -133,6 +136,7 @@ foreach point [spare_grid_points $spare_pitch] {
 
     # Cells
     set cells [dict create]
+    set pads 0
     foreach slot $slots {
         lassign $slot name x y orient
         set kind [string trimright $name 0123456789]
@@ -143,6 +147,17 @@ foreach point [spare_grid_points $spare_pitch] {
         $inst setPlacementStatus FIRM
         dict set cells $name $inst
         dict lappend occupied $y [list $x [expr {$x + [$master getWidth]}]]
+        if {$kind in $padded_kinds} {
+            # A fixed filler in each padding site, since the detailed placer pads only the cells it moves
+            foreach pad_x [list [expr {$x - $site_width}] [expr {$x + [$master getWidth]}]] {
+                set pad [odb::dbInst_create $block $pad_master ${prefix}_pad$pads]
+                $pad setOrient $orient
+                $pad setLocation $pad_x $y
+                $pad setPlacementStatus FIRM
+                incr pads
+                incr pad_count
+            }
+        }
         set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         incr cell_count
     }
@@ -178,7 +193,7 @@ foreach point [spare_grid_points $spare_pitch] {
     }
     incr groups
 }
-puts [format "Spare groups: %d of %d grid points at %.1f um pitch, %d cells, %.1f um2" \
-    $groups [llength [spare_grid_points $spare_pitch]] $spare_pitch $cell_count $spare_area]
+puts [format "Spare groups: %d of %d grid points at %.1f um pitch, %d cells, %.1f um2, %d padding fillers" \
+    $groups [llength [spare_grid_points $spare_pitch]] $spare_pitch $cell_count $spare_area $pad_count]
 foreach item $skipped { puts "Spare grid point skipped: $item" }
 if {!$groups} { error "no spare group could be placed" }

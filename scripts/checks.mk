@@ -120,3 +120,21 @@ path-groups:
 		$(CHECK_ENV) MODE=$$mode ODB=$(PATH_GROUPS_ODB) $(OPENROAD) -threads 2 -no_init -no_splash -exit \
 			scripts/path_groups.tcl 2>&1 | tee $(FLOW_DIR)/reports/path_groups_$$mode.txt; \
 	done
+
+# Spare groups
+.PHONY: check-spares check-spares-bad
+check-spares: $(CHECK_ODB)
+	$(CHECK_ENV) ODB=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl
+
+check-spares-bad: $(FLOW_DIR)/3_global_place.odb
+	@mkdir -p $(CHECKS_DIR)/spares
+	@for break in group scan_enable; do \
+		ODB=$< BAD_ODB=$(CHECKS_DIR)/spares/$$break.odb BREAK=$$break \
+			$(OPENROAD) -no_init -no_splash -exit tests/cases/spares/make_bad.tcl; \
+		if $(CHECK_ENV) ODB=$(CHECKS_DIR)/spares/$$break.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl \
+			| tee $(CHECKS_DIR)/spares/$$break.log; then \
+			echo "check-spares-bad: the check passed a bad input, BREAK=$$break"; exit 1; fi; \
+	done
+	@grep -q '^FAIL groups' $(CHECKS_DIR)/spares/group.log
+	@grep -q '^FAIL flops' $(CHECKS_DIR)/spares/scan_enable.log
+	@echo "check-spares-bad: the check failed as expected"

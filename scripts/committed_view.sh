@@ -11,6 +11,7 @@ case $target in
     *.lef) open='#' close='' scripts='flow/views.tcl and flow/views_lef.tcl' ;;
     *.lib) open='/*' close=' */' scripts='flow/views.tcl' ;;
     *.sdc) open='#' close='' scripts='flow/views.tcl' ;;
+    *.spares.txt) open='#' close='' scripts='scripts/spare_map.tcl' ;;
     *) echo "$target: no comment syntax for this kind of view" >&2; exit 1 ;;
 esac
 

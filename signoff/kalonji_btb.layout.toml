@@ -19,7 +19,7 @@ reason = "scan chains are stitched by placement after synthesis; the RTL ties sc
 [power]
 workload = "test=workload"
 
-# Abstract and shift constraints, the same for both grades
+# Abstract, shift constraints and spare map, the same for both grades
 [[rebuilt]]
 committed = "views/kalonji_btb.lef"
 built = "build/views/kalonji_btb.lef"
@@ -27,3 +27,7 @@ built = "build/views/kalonji_btb.lef"
 [[rebuilt]]
 committed = "views/kalonji_btb.shift.sdc"
 built = "build/views/kalonji_btb.shift.sdc"
+
+[[rebuilt]]
+committed = "views/kalonji_btb.spares.txt"
+built = "build/views/kalonji_btb.spares.txt"
