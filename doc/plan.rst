@@ -518,7 +518,7 @@ Release 2.1: spare cells
 
 Release 2.1 lays the release 2.0 design out again with spare groups, so that a later change of
 function needs only metal and via masks. The RTL, constraints, outline and pins do not change.
-The floorplan does not yet call the spare stage, for the reason given at the end of this section.
+The floorplan stage calls the spare stage (``flow/spares.tcl``) after the scan swap.
 
 A group is sized for a change like release 1.2's, which needed about 19 two-input gates and one
 flip-flop. Each group holds 23 cells, all LVT in the smallest drive outside the reduced drives
@@ -542,8 +542,11 @@ The groups stand on a grid over the core, 9 columns by 7 rows at 19.3 by 19.8 um
 logic cell is farther than about 14 um from a grid point. Points whose group would touch an
 SRAM with its 2 um halo, a pin channel or the keep-out are skipped. That leaves 42 groups, 966
 cells and 112.7 um2 (floorplan stage log of the first trial). Each group is three rows high and
-about 4 um wide, with one free site on each side of its flip-flops, AOI22, OAI22 and clock gate
-for the padding rule, because the detailed placer also pads fixed cells.
+about 4 um wide, with one site on each side of its flip-flops, AOI22, OAI22 and clock gate for
+the padding rule. Each of those sites holds a fixed one-site filler (``FILLERxp5``, named
+``spare_<row>_<column>_pad<n>``, 14 a group and 588 in all), because the detailed placer keeps
+padding only round the cells it moves: in the first placement with spares it put a buffer
+against a spare clock gate (R22). The DFM padding rule allows filler in a padding site.
 
 The gates' inputs sit on the group's tie-low net and their outputs are open. The clock gate's
 enable is on the tie-high net and its test enable on ``scan_en``, and it clocks the group's two
@@ -559,5 +562,16 @@ held at 1, because the true condition of the gate's falling arc disables the unc
 rising arc. The flow therefore puts a rising case on the spare gates' enables (flow only, in
 the functional SDC), so that it times the spare flip-flops and repairs hold on their scan links.
 Sign-off times them without it. The tied enable pins then remain as unconstrained endpoints
-in the flow, which stop global placement's constraint guard, so the floorplan calls the spare
-stage only once that guard tells these pins apart.
+in the flow. Global placement's constraint guard (``require_constraint_coverage`` in
+``flow/guards.tcl``) stops on every item of ``check_setup`` except exactly these pins, which
+it names by pattern ``spare_*_icg0/ENA`` and counts in the stage log (42 of 42).
+
+An own check (``scripts/check_spares.tcl``, ``make check-spares``) holds each group to this
+section on the placed and the final database: the 42 groups with their 23 cells on the listed
+masters, fixed within 10 um of their grid point, a fixed filler in every padding site, the
+gates' inputs on the group's tie-low net and their outputs unloaded, dont_touch on the gates,
+ties and tie nets, the clock gate's enable on the tie-high net, its test enable traced through
+buffers to ``scan_en`` and its clock to ``clk``, and each flop with D on the tie-low net, SE on
+``scan_en``, CLK on its group's gated clock and both SI and QN in a chain. ``make
+check-spares-bad`` removes one group, and separately ties one spare flop's SE low, and requires
+the check to fail on each; CI runs both on the global placement database.

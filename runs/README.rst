@@ -398,6 +398,26 @@ estimate. Each run has a short record beside this page.
      - 
      - 
      - 
+   * - R22a spare stage called at floorplan, first attempt: the spare check found a buffer in a spare clock gate's padding site after legalization; stopped in the clock tree stage
+     - uncommitted, on ade9f4a
+     - clock tree (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R22 spare groups with fixed fillers in their padding sites, through the clock tree and global route at 1.176 ns (``runs/r22_spare_trial_route.rst``)
+     - ef9639d
+     - global route
+     - +9.6
+     - 0
+     - +10.9
+     - 0
+     - 
+     - 13,482
+     - 46,776
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -67,8 +67,10 @@ the paths from ``rst_n``, whose budget moves by 38 ps between the grades:
    setup func  SS  +79.6 ps   u_update.update_set[19] -> u_l1.g_way[1].g_set[8].u_gate.u_icg_copy5/ENA
    setup func  TT  +198.5 ps  rst_n -> u_l1.g_way[1].g_set[8].u_gate.u_icg_copy5/ENA
    setup func  FF  +253.6 ps  rst_n -> u_l1.g_way[1].g_set[8].u_gate.u_icg_copy5/ENA
-   hold  func  SS, TT, FF and shift at every corner: the same paths and slack as at 850 MHz The record check was not applicable in these runs, since ``--record`` wrote the
-figures to ``runs/signoff.csv``.
+   hold  func  SS, TT, FF and shift at every corner: the same paths and slack as at 850 MHz
+
+The record check was not applicable in these runs, since ``--record`` wrote the figures to
+``runs/signoff.csv``.
 
 The threshold swaps raised the leakage reported by the flow's libraries from 1.962 to 1.977 mW
 at SS and from 1.108 to 1.110 mW at FF (``report_power`` before and after the ECO stage, with
