@@ -159,6 +159,67 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 puts "Hold swap: [dict size $slowed] cells to a slower threshold"
 
+# Setup by a larger driver
+# A failing path whose cells are all SLVT can gain only by size. Buffers and inverters on the
+# paths within the margin grow one size at a time, and a change stays only when it lowers the
+# total negative slack below the margin without lowering the worst setup slack, or hold at the
+# fast corner below the guard; the rest are undone. The kept cells join the slew resize below,
+# which legalizes them and routes their nets again. R23: the four inverters that drive the
+# queue entries' gate copies (fanout 10 to 18) ended 27.9 ps short after the swaps.
+set resize_margin 3.0
+set hold_floor 5.0
+proc margin_shortfall {scene margin} {
+    # Sum of the amounts by which endpoints within the margin miss it, in ps
+    set total 0.0
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack \
+        -slack_max $margin -scenes $scene] {
+        set total [expr {$total + $margin - [sta::time_sta_ui [$end slack]]}]
+    }
+    return $total
+}
+set setup_grown [dict create]
+set fast [sta::find_scene fast]
+for {set pass 0} {$pass < 10} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+        -slack_max $resize_margin -scenes slow]
+    if {![llength $ends]} break
+    set candidates {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst [$pin instance]
+            set name [get_full_name $inst]
+            if {$name in $candidates || [string match clkbuf* $name] || [string match *clock_buffer* $name]} continue
+            if {[next_drive [get_property $inst ref_name]] eq ""} continue
+            lappend candidates $name
+        }
+    }
+    set kept 0
+    foreach name $candidates {
+        set before_shortfall [margin_shortfall $slow $resize_margin]
+        if {$before_shortfall == 0} break
+        set before_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+        set before_hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+        set master [get_property [get_cells $name] ref_name]
+        set larger [next_drive $master]
+        replace_cell $name $larger
+        set shortfall [margin_shortfall $slow $resize_margin]
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+        if {$shortfall < $before_shortfall - 0.1 && $wns >= $before_wns && $hold >= min($before_hold, $hold_floor)} {
+            if {![info exists setup_original($name)]} { set setup_original($name) $master }
+            dict set setup_grown $name $larger
+            incr kept
+        } else {
+            replace_cell $name $master
+        }
+    }
+    puts [format "Setup resize pass %d: %d endpoints within %.0f ps, %d of %d drivers one size up, setup WNS %.1f ps" \
+        $pass [llength $ends] $resize_margin $kept [llength $candidates] [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+    if {!$kept} break
+}
+puts "Setup resize: [dict size $setup_grown] drivers larger"
+
 # Slew by threshold swap
 # A driver whose net's pins come within 20 ps of the library's 320 ps slew limit moves to SLVT of
 # the same size. R06 missed the limit by up to 13 ps on scan-enable pins of clock gates at SS.
@@ -207,9 +268,12 @@ foreach item [slew_drivers] {
     dict set grown $name $larger
 }
 puts "Slew resize: [dict size $grown] drivers one size up"
+set grown [dict merge $setup_grown $grown]
 # ECO_RESIZE=0 leaves the step out, and those pins go to sign-off as they are.
 if {[info exists ::env(ECO_RESIZE)] && !$::env(ECO_RESIZE)} {
-    puts "WARNING: slew resize left out (ECO_RESIZE=0): [dict keys $grown]"
+    puts "WARNING: setup and slew resize left out (ECO_RESIZE=0): [dict keys $grown]"
+    # The setup step's trial sizes are undone, since nothing legalizes them.
+    dict for {name master} $setup_grown { replace_cell $name $setup_original($name) }
 } elseif {[dict size $grown]} {
     set resized_db $::env(FLOW_DIR)/5_eco_resized.odb
     # A whole-die route in a session of its own also extracts, reports the stage and writes

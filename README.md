@@ -91,17 +91,18 @@ which the sign-off configurations set for each grade. The flow closes the 850 MH
 | `make global-route` | clock tree with the scan chains stitched again by clock leaf, repair, and global route with repair on its wires |
 | `make path-groups` | setup slack and failing endpoints by path group (`build/flow/reports/`) |
 | `make final` | detailed routing, the ECO stage, fill, final database, DEF and GDS |
-| `make eco` | the ECO stage on the routed database: nets at router markers routed again, setup, hold and slew by threshold swaps on extracted wires, and SLVT drivers that still miss the slew limit grown one size |
+| `make eco` | the ECO stage on the routed database: nets at router markers routed again, setup, hold and slew by threshold swaps on extracted wires, buffers and inverters on paths still within 3 ps grown while that gains, and SLVT drivers that still miss the slew limit grown one size |
 | `make views` | GDS, abstract LEF, netlist and SPEF, and for each grade a Liberty model per corner and the functional SDC, with the shift SDC, into `build/views/` |
-| `make update-views` | copies the abstract, the Liberty models and the SDCs into `views/`, which sign-off then holds equal to a new build |
+| `make update-views` | copies the abstract, the Liberty models, the SDCs and the spare map into `views/` (and the spare group table into the integration notes), which sign-off then holds equal to a new build |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make check-spares` | the spare groups against the plan on the placed database (`CHECK_ODB=` for another) |
 | `make check-fourstate` | four-state reset simulation of the RTL in Icarus |
 | `make check-scan-shift` | shift through every chain of the placed netlist |
 | `make check-vt-share` | SLVT share of the placed cells |
 | `make check-clock-tree` | skew and insertion delay over the flop and SRAM clock pins |
 | `make check-dfm` | the DFM hand-off report of the routed database: corridor, clock trunks and padding |
 | `make check-abstract` | the abstract's outline, pins and pin order against release 1.2's |
-| `make images` | the routed layout and the global-route congestion into `build/flow/reports/` |
+| `make images` | the routed layout, its clock nets, the placement without wires or power grid with the spare groups marked, and the global-route congestion into `build/flow/reports/` |
 | `make signoff` | every stage from an empty build folder to GDS and the views, sign-off of `kalonji_btb_850` and then `kalonji_btb` with `--record`, and every own check with its bad input |
 | `.ci/run` | everything that CI runs |
 
