@@ -92,6 +92,10 @@ commit f3dc6f7 under ``views/``, and release 1.2's at commit 1133ad8 under ``vie
      - ``kalonji_btb.shift.sdc``
      - ``make views``, ``flow/views.tcl`` at SS
      - yes
+   * - spare map, one line a spare cell with its group, master, place and nets
+     - ``kalonji_btb.spares.txt``
+     - ``make views``, ``scripts/spare_map.tcl``
+     - yes
 
 The layout has empty SRAM cells, since the kit has no layout for ``fakeram_256x64``. The
 netlist holds the scan chains, the clock tree and the gate copies, but no fill or tap cells. The
@@ -334,3 +338,43 @@ Estimates
      - each SRAM is counted at 2.0 mW
    * - layout checks of the SRAMs
      - the SRAM cells in the GDS are empty, so DRC and LVS do not reach inside an SRAM
+
+Spare cells
+-----------
+
+From release 2.1 the layout holds 42 spare groups for changes of function in metal and vias
+alone. Each group stands at a point of a grid of about 20 um over the standard-cell area and
+holds 23 LVT cells: four ``NAND2x1``, four ``NOR2x1``, four ``INVx1``, two ``BUFx2``, two
+``AOI22x1``, two ``OAI22x1``, one clock gate ``ICGx1``, two scan flip-flops ``SDFHx1`` and one
+``TIEHIx1`` and one ``TIELOx1``. A cell is named ``spare_<row>_<column>_<kind><n>``; the fixed
+one-site fillers beside the flip-flops, AOI22, OAI22 and clock gate (``spare_<row>_<column>_pad<n>``)
+keep the padding rule and are not for use.
+
+As delivered:
+
+- Every gate input is on the group's tie-low net ``spare_<row>_<column>_tie_low``, driven by
+  the group's ``tielo0``, and no gate output is connected.
+- The clock gate ``icg0`` has CLK on the clock tree, ENA on the tie-high net
+  ``spare_<row>_<column>_tie_high`` (driven by ``tiehi0``) and SE on ``scan_en``. Its output
+  net ``spare_<row>_<column>_gated_clock`` clocks the group's two flip-flops.
+- Each flip-flop ``flop0``, ``flop1`` has D on the tie-low net and SE on ``scan_en``, and sits
+  in a scan chain, SI from the previous flop and QN to the next one, so a used spare flop is
+  already clocked one gate below the cluster buffers, balanced and scanned.
+- The gates, tie cells and tie nets are dont_touch in the database.
+
+A metal-only change uses a group as follows. To use a gate, cut its inputs from the tie-low net
+and connect them to the new signals, and connect its output to its load; an input that should
+stay low stays on the tie net. To use a spare flip-flop, cut D from the tie-low net and connect
+the new data; its clock gate's enable is the natural load enable: cut ENA from the tie-high net
+and drive it with the enable term, so the flop holds its value while ENA is low (ENA is sampled
+by the gate's latch, as for every clock gate of the block). QN is the flop's only output and
+already drives the next scan input, so take the new signal from QN (inverted) and leave the
+scan link in place. A change that needs a high input uses the tie-high net, which reaches only
+ENA as delivered. Reconnect the cells on the routed database with incremental global routing,
+destroy the wires of each touched net and route them again in detail, then extract, sign off
+and write the views again.
+
+The table below lists each group's place; ``views/kalonji_btb.spares.txt`` lists every cell with
+its master, place and pins. Both are generated from the final database.
+
+.. include:: spare_map.rst
