@@ -337,8 +337,8 @@ Release 2.1 review
 
 The plan for release 2.1 (the plan's section "Release 2.1: spare cells") was worked through
 against the flow scripts and the sign-off command's help. Five faults could be shown, and the
-plan carries each fix. The spare stage has run only by hand, through the floorplan and the power
-grid, so most results are still open.
+plan carries each fix. Results are from R22 (global route) and R23 (the whole flow and
+sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,9 @@ grid, so most results are still open.
      - Only the spare gates, tie cells and tie nets are dont_touch, set after the global
        connect. The flip-flops and clock gate are fixed in place only.
      - the trial through the clock tree and global route, and the spare check on its database
-     - the power grid stage holds 840 cells after its global connect; the trial has not run
+     - passed: the power grid stage holds 840 cells after its global connect; scan stitching,
+       the clock tree and both restitches ran on the spare flops and gate (R22), and the spare
+       check passed on the placed, global-route and final databases (R22, R23)
    * - G2
      - A spare flip-flop with SE tied low loads D during shift and breaks its chain, while the
        floorplan check and equivalence still pass.
@@ -367,14 +369,18 @@ grid, so most results are still open.
        gate, only D tied low, and SI and QN stitched into a chain.
      - scan shift through every chain on the final database; the spare check's bad input with
        a spare SE tied low
-     - open: neither the spare check nor a final database exists yet
+     - passed: scan shift through all eight chains passes on the final database with the 84
+       spare flops in them (R23), and the spare check fails on its bad input with one spare
+       SE on the tie-low net (``FAIL flops``)
    * - G3
      - An ``[[allow]]`` entry for the spares matches nothing, because the structure check counts
        constant outputs only at the ports, and fails both configurations.
      - medium
      - No sign-off entry for the spares.
      - SIGNOFF PASS of both configurations with no spare entry
-     - open: no sign-off run on a layout with spares
+     - open: no spare entry was added, and ``structure`` and ``equiv`` passed on the placed
+       database (R22) and on R23a's final database; SIGNOFF PASS of both configurations has
+       not been reached (R23a failed ``ir``)
    * - G4
      - Spare flip-flops on the ungated clock add up to 45 trunk nets with via stacks at gate
        clock pins.
@@ -383,12 +389,17 @@ grid, so most results are still open.
        and test enable on ``scan_en``.
      - the DFM report and the routing check on the final database, with the trunk net count
        against R19's 111
-     - open
+     - partly answered: on R23a's final database the DFM report was clean with 115 trunk nets
+       on the rule (R19: 111), so the 42 spare gates added no trunk net of their own; the
+       routing check passed there, on a database that is not signed off
    * - G5
      - Padding is first applied in the placement stage, after the spares are fixed, and the
        detailed placer pads fixed cells too, so a compact group fails ``check_placement``.
      - medium
-     - The spare stage leaves one free site on each side of the flip-flops, AOI22, OAI22 and
-       clock gate.
+     - The spare stage leaves one site on each side of the flip-flops, AOI22, OAI22 and clock
+       gate, and puts a fixed one-site filler in it.
      - placement legality at every stage, the DFM report's padding item and the spare check
-     - open: ``check_placement`` has not yet run on a database with spares
+     - passed after a change: the detailed placer kept padding only round the cells it moved
+       and put a buffer against a fixed spare clock gate (R22a), so each padding site now holds
+       a fixed one-site filler; ``check_placement`` passed at every stage and the DFM report's
+       padding item on the final database (R23)

@@ -555,7 +555,12 @@ stitched into the chains like any other, so a used spare flip-flop is already cl
 below the cluster buffers and scanned. The gates, tie cells and tie nets are held by
 dont_touch from the power grid's global connect on. The flip-flops and the clock gate are only
 fixed in place, since the scan stitch and the clock tree rewire them. The tree stage leaves the
-spare clock gates as they are, and no SRAM is clocked from a spare gate's input net.
+spare clock gates as they are, and no SRAM is clocked from a spare gate's input net. A spare
+gate drives only two flops, so its flops would arrive a light gate after the gate's input,
+earlier than every other flop; the tree stage therefore gives each spare gate whose flops arrive
+more than 15 ps before the registers' mean latency a ``BUFx2`` ahead of its clock pin, one more a
+pass, as it does for the SRAM clock pins (R23's first pass, without them, read 87.7 ps of skew
+at SS against the 80 ps limit, set by two spare groups).
 
 Note that the installed OpenSTA drops the rising edge through a clock gate whose enable is
 held at 1, because the true condition of the gate's falling arc disables the unconditional
@@ -565,6 +570,14 @@ Sign-off times them without it. The tied enable pins then remain as unconstraine
 in the flow. Global placement's constraint guard (``require_constraint_coverage`` in
 ``flow/guards.tcl``) stops on every item of ``check_setup`` except exactly these pins, which
 it names by pattern ``spare_*_icg0/ENA`` and counts in the stage log (42 of 42).
+
+Two steps of the ECO stage came from the first full pass with spares (R23), and apply to any
+layout. Buffers and inverters on setup paths that are still within 3 ps after the threshold
+swaps grow one size at a time while that gains, for paths whose cells are all SLVT already (the
+queue gate enables there). Clock buffers in the row along an SRAM halo's edge move one row away
+from the SRAM, because the core grid's M5 straps stop short of the halo and that row's rail is
+fed only along M1 and M2 (two ``BUFx12f`` there read 5.3% of static drop on VSS at sign-off).
+Both go through the resize step's legalization and route.
 
 An own check (``scripts/check_spares.tcl``, ``make check-spares``) holds each group to this
 section on the placed and the final database: the 42 groups with their 23 cells on the listed

@@ -73,6 +73,35 @@ dict for {pin length} $chains {
     set name [[$pin getInst] getName]
     puts [format "SRAM %s: %d chain buffers, clock latency %.1f ps" $name $length [clock_arrival $name/clk]]
 }
+# Spare clock gates on the registers' latency
+# A spare gate drives only its group's two flops, so they arrive a light gate after the gate's
+# input: in R23's first pass the earliest spare flops came 14 ps before every other flop and set
+# the skew at SS (87.7 ps, limit 80). A spare gate whose flops arrive more than the tolerance
+# before the registers' mean latency gets a buffer ahead of its clock pin, one more a pass, up to
+# the chain limit. The buffers are named clock_buffer_<group>_<n>, outside the spare names.
+set spare_chains [dict create]
+set spare_gates [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_[0-9]+_[0-9]+_icg0$}]]
+for {set pass 0} {$pass < $chain_limit} {incr pass} {
+    estimate_parasitics -placement
+    set growing 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_[0-9]+_[0-9]+)_icg0$} [$inst getName] -> group]} continue
+        set length [expr {[dict exists $spare_chains $group] ? [dict get $spare_chains $group] : 0}]
+        if {[clock_arrival ${group}_flop0/CLK] < $target - $tolerance && $length < $chain_limit} {
+            insert_clock_buffer [list [$inst findITerm CLK]] "clock_buffer_${group}_$length" BUFx2_ASAP7_75t_L
+            dict set spare_chains $group [incr length]
+            incr growing
+        }
+    }
+    if {!$growing} break
+}
+estimate_parasitics -placement
+puts [format "Spare clock gates: %d of %d with chain buffers (%d buffers)" [dict size $spare_chains] $spare_gates \
+    [tcl::mathop::+ 0 {*}[dict values $spare_chains]]]
+dict for {group length} $spare_chains {
+    puts [format "Spare %s: %d chain buffers, flop clock latency %.1f ps" $group $length [clock_arrival ${group}_flop0/CLK]]
+}
+
 dfm_apply_padding
 detailed_placement
 dfm_trunk_layers

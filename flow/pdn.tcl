@@ -51,11 +51,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: M5 straps across the M4 supply pins
+# Its halo, inside which the core grid's straps end, is 1.5 um against the 2 um placement halo,
+# so that the core straps reach the rail on the edge of the rows beside each SRAM. With 2 um
+# they ended a rail short, and that rail was fed only along M1 and M2: two clock buffers there
+# read 5.3% of static drop on VSS at sign-off (R23a, limit 3%).
 set sram_masters {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend sram_masters [[$inst getMaster] getName] }
 }
-define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -halo {2 2 2 2} -voltage_domains Core
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -halo {1.5 1.5 1.5 1.5} -voltage_domains Core
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -418,6 +418,26 @@ estimate. Each run has a short record beside this page.
      - 
      - 13,482
      - 46,776
+   * - R23a release 2.1 layout through detailed route, ECO (setup resize added after a first ECO at -27.9 ps), GDS, views and sign-off at 850 MHz: ``ir`` fails (5.3% on VSS under an SRAM), clock tree check fails (spare flops early, skew 87.7 ps at SS) (``runs/r23_full_flow_spares.rst``)
+     - 83b1a31
+     - sign-off run (failed)
+     - +1.7 (flow)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 13,482
+     - 46,776
+   * - R23b spare chain buffers at the tree stage and clock buffers moved off the halo-edge rails in the ECO: the move cost setup and hold; stopped before the views
+     - uncommitted, on 36e4e51
+     - ECO stage (failed)
+     - -15.6 (flow)
+     - -58.5
+     - -1.9
+     - 0
+     - 0
+     - 
+     - 
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

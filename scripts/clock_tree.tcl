@@ -57,6 +57,14 @@ if {[catch {
     read_db $::env(ODB)
     set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$::env(FLOW_SCRIPTS)/../constraints/func.sdc"}]
     read_sdc $sdc
+    # Spare clock gates have their enable tied high, and this OpenSTA then passes no rising edge
+    # through them (see the functional SDC's flow-only part); the same rising case on the enable
+    # gives their flops a clock arrival here.
+    set spare_enables [get_pins -quiet spare_*_icg0/ENA]
+    if {[llength $spare_enables]} {
+        suppress_message STA 1521
+        set_case_analysis rising $spare_enables
+    }
     # Latencies are compared without on-chip variation.
     unset_timing_derate
 

@@ -9,25 +9,30 @@ speed grades, 850 MHz and 800 MHz.
 
 ![Routed design of release 2.0 (R19): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r19_routed.png)
 
-**Release 2.0 closes the block at 850 MHz and signs the same layout off at 800 MHz.** It is
-commit 5bfdf9d, built by run R20 (`runs/r20_release.rst`): one `make signoff` in a fresh clone
-from an empty build folder gave SIGNOFF PASS for `kalonji_btb_850` and for `kalonji_btb` on the
-one final database, with the lock group in the same runs, every project check passing and the
-DFM hand-off report clean, and both `--release` runs passed. Later commits change documents and
-run records, except 5f79c1e, which adds the release 2.1 spare stage without calling it and
-changes the power grid, tree and flow-only SDC lines only where spare cells exist. Without them
-those lines select nothing. A full build of 5f79c1e has not been run, so it has not been shown
-to give R19's database byte for byte. The function is release 1.2's, cycle for cycle, with the locked bench, and the
-outline, pins and pin order are release 1.2's too. One RTL restructuring inside the existing
-cycle boundaries was needed (run R16): the update unit keeps its oldest packet in a fixed head
-register with its L1 set decoded at the port, and the hit queue's valid bits leave the entries'
-clock gates. Nothing is pending, so there is no `signoff/pending`.
+**Release 2.0 (commit 5bfdf9d) is the signed-off release.** It closes the block at 850 MHz and
+signs the same layout off at 800 MHz: run R20 (`runs/r20_release.rst`), one `make signoff` in a
+fresh clone from an empty build folder, gave SIGNOFF PASS for `kalonji_btb_850` and for
+`kalonji_btb` on the one final database, with the lock group in the same runs, every project
+check passing and the DFM hand-off report clean, and both `--release` runs passed. The function
+is release 1.2's, cycle for cycle, with the locked bench, and the outline, pins and pin order are
+release 1.2's too. One RTL restructuring inside the existing cycle boundaries was needed (run
+R16): the update unit keeps its oldest packet in a fixed head register with its L1 set decoded at
+the port, and the hit queue's valid bits leave the entries' clock gates.
+
+**Release 2.1 (spare cells) is in progress on main and not signed off.** From commit ef9639d the
+floorplan places 42 spare groups of 23 LVT cells for metal-only changes, so main no longer
+builds release 2.0's layout; rebuild release 2.0 from 5bfdf9d. The layout with spares went
+through global route with no failing path group (R22) and through the whole flow (R23), but has
+not yet passed sign-off: see "Open". The views committed under `views/` at 36e4e51 come from
+R23a's database, which failed sign-off's IR check; release 2.0's views are those at 5bfdf9d. No
+RTL, constraint or bench file changed for release 2.1, and nothing is in `signoff/pending`.
 
 ## Targets and results
 
-Results are from run R19 (commit 5bfdf9d, built in the working checkout), on sign-off's
-extraction where timing is concerned. The release run R20 rebuilt the same final database
-byte for byte and gave the same sign-off figures.
+These are release 2.0's results, from run R19 (commit 5bfdf9d, built in the working checkout), on
+sign-off's extraction where timing is concerned. The release run R20 rebuilt the same final
+database byte for byte and gave the same sign-off figures. Release 2.1 has no signed-off figures
+yet.
 
 | Target | 800 MHz grade | 850 MHz grade | Result |
 |---|---|---|---|
@@ -77,7 +82,7 @@ its own period:
     signoff run signoff/kalonji_btb_850.toml --only lock,design,bench,mutants,coverage
     signoff run signoff/kalonji_btb.toml --only lock,design,bench
 
-CI also runs the flow through global placement at 850 MHz, the floorplan check with its bad input,
+CI also runs the flow through global placement at 850 MHz, the floorplan and spare checks with their bad inputs,
 and early sign-off of both configurations on the placed database.
 
 `constraints/func.sdc` takes the grade from the environment variable `SPEED_GRADE` (800 or 850),
@@ -153,23 +158,39 @@ runs and the own checks.
 - Release run (R20): one `make signoff` in a fresh clone of 5bfdf9d beside the project checkout
   took 1 h 50 min at eight threads (largest process 20.2 GB, the detailed router), gave SIGNOFF
   PASS for both configurations with every own check passing, and both `--release` runs passed.
+- Release 2.1, spare stage and trial: the groups at floorplan with fixed fillers in their
+  padding sites (the detailed placer keeps padding only round the cells it moves, R22a), the
+  global placement guard, the own spare check with its bad inputs (a group removed, a spare SE
+  on its tie-low net) run in CI beside the floorplan check, the spare map script and the
+  placement picture without wires or power grid (`make images`), and the trial through global
+  route (R22). Design review rows G1, G2 and G5 are answered; G3 and G4 wait for sign-off.
+- The R19 record's 800 MHz paragraph no longer runs into its code block.
 
 ## Open
 
-- Release 2.1 (spare cells) is in progress and not signed off. The spare stage is written
-  (`flow/spares.tcl`, `flow/spare_grid.tcl`) but the floorplan does not call it yet, so main
-  still builds release 2.0's layout and the figures above and the committed views are release
-  2.0's, from 5bfdf9d. Run by hand at floorplan (run R21, `runs/r21_spare_trial.rst`), the stage placed 42 groups of 23 LVT cells on a
-  grid of about 20 um (966 cells, 112.7 um2), and the power grid stage held the 840 spare gates
-  and ties by dont_touch. Global placement with the spares then stopped on its constraint guard:
-  the installed OpenSTA drops the rising clock edge through a clock gate whose enable is tied
-  high, so the spare flip-flops were unclocked in the flow and their 84 scan links unconstrained.
-  A rising case on the spare enables (flow only, in the functional SDC) gives the flow their
-  clock, 53 ps after the gate's input, but leaves the 42 tied enable pins as unconstrained
-  endpoints, which neither a false path nor a disabled gating check removed. Not yet done: that
-  guard, the own spare check and its bad inputs, the trial through the clock tree and global
-  route, the full flow, sign-off of both grades, the spare map, the views, the release run and
-  the picture without the power layers.
+- Release 2.1 is not signed off. Done so far: the spare stage at floorplan (`flow/spares.tcl`,
+  `flow/spare_grid.tcl`: 42 groups, 966 cells, 112.7 um2, with a fixed filler in each of the 588
+  padding sites), dont_touch on spare gates, ties and tie nets, a constraint guard at global
+  placement that passes only the 42 tied spare gate enables, the own spare check
+  (`make check-spares`) with its two bad inputs in CI, and the trial through global route (R22,
+  `runs/r22_spare_trial_route.rst`: +9.6 ps setup, +10.9 ps hold, no overflow, no group failing,
+  46,776 cells, 56% utilization). The whole flow (R23, `runs/r23_full_flow_spares.rst`) has not
+  yet given a signed-off database:
+  - R23a (commit 83b1a31, views committed at 36e4e51): setup +1.7 ps after a new ECO step that
+    grows buffers and inverters on paths whose cells are all SLVT, and sign-off of
+    `kalonji_btb_850` failed only `ir`: 5.33% of static drop on VSS (limit 3%) at two
+    `BUFx12f` clock buffers in the row along the halo below `u_l2_even_way2`, whose VSS rail the
+    core grid did not reach. The own clock tree check failed on the spare flops (skew 87.7 ps at
+    SS, limit 80), and the SLVT-share check's bad input could not be built (dont_touch).
+  - R23b: spare clock gates now get chain buffers toward the registers' mean latency (skew 73.6
+    ps at SS on the flow's extraction), and the generator skips dont_touch cells; an ECO move of
+    the clock buffers off those rails cost setup (-15.6 ps) and hold (-1.9 ps) and was dropped.
+  - R23c: the SRAM grid's halo is now 1.5 um, so the core straps reach that rail; this pass was
+    started from the power grid stage and its result is not recorded here.
+
+  Still to do: a signed-off database at both grades, the spare map and views from it with
+  `[[rebuilt]]`, the before-and-after table against R19, the release run in a fresh clone, and
+  the README's release 2.1 opening and targets table.
 - Blocks fetched during the sweep that turns L2 lookups on are updated after it with no L2 way
   and can leave a second copy of their branch, as after invalidate-all. The design removes such
   copies as it removes any duplicate, but the bench measures the copies only with fetch held
@@ -177,8 +198,10 @@ runs and the own checks.
 - The global-route stage can stop when legalization cannot place a repair buffer (R18,
   `DPL-0036` on one buffer); it did not happen on R16's RTL.
 - The ECO stage's marker route with its whole-die fallback has not yet run after a real
-  DRT-1231 on one database (R11 and R13 tried the two halves apart), and during the resize
-  step's fallback the stopped session holds about 20 GB beside a whole-die route of up to 23 GB.
-- CI time: `.ci/run` passed in 645 s in a fresh clone of f56449c with an empty HOME on an idle
-  machine, and in 995 s in one of bcd1f45 while a detailed route and a sign-off run shared the
-  machine; earlier hosts took up to 1,503 s, so the 20-minute aim rests on this host.
+  DRT-1231 on one database (R11 and R13 tried the two halves apart). The resize step's fallback
+  did run after one (R23a: the incremental route stopped on a queue flop's SE pin, and the
+  whole die was routed again with 0 markers); the stopped session holds about 20 GB beside that
+  route.
+- CI time: `.ci/run` passed in 620 s in a fresh clone of 1bd9b1f with an empty HOME while an
+  ECO route shared the machine, and in 1,218 s in one of 5f79c1e on an idle machine of another
+  host; earlier hosts took up to 1,503 s, so the 20-minute aim rests on the host.
