@@ -202,6 +202,6 @@ runs and the own checks.
   did run after one (R23a: the incremental route stopped on a queue flop's SE pin, and the
   whole die was routed again with 0 markers); the stopped session holds about 20 GB beside that
   route.
-- CI time: `.ci/run` passed in 620 s in a fresh clone of 1bd9b1f with an empty HOME while an
-  ECO route shared the machine, and in 1,218 s in one of 5f79c1e on an idle machine of another
+- CI time: `.ci/run` passed in 759 s in a fresh clone of 187c457 with an empty HOME while the
+  R23c flow shared the machine (620 s at 1bd9b1f beside an ECO route), and in 1,218 s in one of 5f79c1e on an idle machine of another
   host; earlier hosts took up to 1,503 s, so the 20-minute aim rests on the host.
