@@ -338,7 +338,7 @@ Release 2.1 review
 The plan for release 2.1 (the plan's section "Release 2.1: spare cells") was worked through
 against the flow scripts and the sign-off command's help. Five faults could be shown, and the
 plan carries each fix. Results are from R22 (global route) and R23 (the whole flow and
-sign-off).
+sign-off, R23c the pass that signed off).
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +378,8 @@ sign-off).
      - medium
      - No sign-off entry for the spares.
      - SIGNOFF PASS of both configurations with no spare entry
-     - open: no spare entry was added, and ``structure`` and ``equiv`` passed on the placed
-       database (R22) and on R23a's final database; SIGNOFF PASS of both configurations has
-       not been reached (R23a failed ``ir``)
+     - passed: SIGNOFF PASS of ``kalonji_btb_850`` and ``kalonji_btb`` on R23c's database
+       with no spare entry
    * - G4
      - Spare flip-flops on the ungated clock add up to 45 trunk nets with via stacks at gate
        clock pins.
@@ -389,9 +388,10 @@ sign-off).
        and test enable on ``scan_en``.
      - the DFM report and the routing check on the final database, with the trunk net count
        against R19's 111
-     - partly answered: on R23a's final database the DFM report was clean with 115 trunk nets
-       on the rule (R19: 111), so the 42 spare gates added no trunk net of their own; the
-       routing check passed there, on a database that is not signed off
+     - passed: the DFM report and the routing check pass on R23c's database. Without chain
+       buffers (R23a) it had 115 trunk nets against R19's 111. R23c has 138, since the trunk
+       rule counts the nets into the 28 chain buffers that the tree stage puts ahead of spare
+       gates for skew
    * - G5
      - Padding is first applied in the placement stage, after the spares are fixed, and the
        detailed placer pads fixed cells too, so a compact group fails ``check_placement``.

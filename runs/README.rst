@@ -426,8 +426,8 @@ estimate. Each run has a short record beside this page.
      - +9.6
      - 0
      - 0
-     - 13,482
-     - 46,776
+     - 13,482 (global route)
+     - 46,776 (global route)
    * - R23b spare chain buffers at the tree stage and clock buffers moved off the halo-edge rails in the ECO: the move cost setup and hold; stopped before the views
      - uncommitted, on 36e4e51
      - ECO stage (failed)
@@ -438,6 +438,16 @@ estimate. Each run has a short record beside this page.
      - 0
      - 
      - 
+   * - R23c SRAM grid halo 1.5 um, spare chain buffers, setup resize, from the power grid stage: SIGNOFF PASS of ``kalonji_btb_850`` and ``kalonji_btb`` with every own check, in the working checkout
+     - 187c457
+     - sign-off run
+     - +3.1 (+52.8 at 800 MHz)
+     - 0
+     - +10.0 (func and shift at FF)
+     - 0
+     - 0
+     - 13,485
+     - 46,799
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -81,5 +81,105 @@ were run on R23b.
 R23c: third pass, from the power grid stage
 -------------------------------------------
 
-The third pass (spare chain buffers, setup resize, SRAM grid halo 1.5 um) was started from the
-power grid stage in the working checkout; its results are not in this record.
+The third pass has the spare chain buffers, the setup resize and the SRAM grid halo of 1.5 um
+(commit 187c457). It was rebuilt from the power grid stage in the working checkout at 8 threads,
+and then ``make views``, ``make update-views`` and ``make signoff`` were run on it::
+
+   Constraint coverage: 42 of 42 spare clock gate enables passed as tied
+   STAGE global_route setup_wns_slow 9.5 setup_tns_slow 0.0 hold_wns_fast 10.9 hold_tns_fast 0.0 cell_area_um2 7798.5
+   Router markers from the first route: 0
+   STAGE eco_initial setup_wns_slow -25.3 setup_tns_slow -635.2 hold_wns_fast 9.9 hold_tns_fast 0.0 cell_area_um2 7798.5
+   Threshold swap: 142 cells to SLVT
+   Setup resize pass 2: 1 endpoints within 3 ps, 1 of 5 drivers one size up, setup WNS 3.0 ps
+   Setup resize: 6 drivers larger
+   Resized 6 cells, 136 nets routed again, 0 router markers
+   STAGE eco setup_wns_slow 3.1 setup_tns_slow 0.0 hold_wns_fast 10.0 hold_tns_fast 0.0 cell_area_um2 7798.6
+   SIGNOFF PASS kalonji_btb_850: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS kalonji_btb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Worst paths of ``kalonji_btb_850``, from the sign-off report:
+
+.. code-block:: text
+
+   setup func  SS  +3.1 ps    u_decide.decision_pair[26] -> u_queue.g_entry[6].u_gate.u_icg_copy10/ENA
+   setup func  TT  +142.1 ps  rst_n -> u_l1.g_way[1].g_set[18].u_gate.u_icg_copy5/ENA
+   setup func  FF  +206.5 ps  rst_n -> u_l1.g_way[1].g_set[18].u_gate.u_icg_copy5/ENA
+   hold  func  SS  +36.2 ps   u_queue.g_entry[7].valid_q -> spare_2_4_flop1/SI
+   hold  func  TT  +20.8 ps   spare_6_1_flop1/QN -> spare_6_2_flop0/SI
+   hold  func  FF  +10.0 ps   u_predict.flight[38] -> u_predict.flight[137]/D
+   setup shift SS  +5,418.1 ps pred_ready -> u_predict.g_buffer[2].u_gate.u_icg/ENA
+   hold  shift SS  +17.1 ps   scan_in[6] -> spare_4_7_flop1/SI
+   hold  shift TT  +15.9 ps   scan_in[3] -> u_replace.g_group[29].g_set[3].tree_q[1]/SI
+   hold  shift FF  +10.0 ps   u_predict.flight[38] -> u_predict.flight[137]/D
+   drop  VDD 0.889% (6.22 mV), VSS 1.013% (7.09 mV), both at u_l2_odd_way3.u_ram
+
+The own checks all passed on the final database, and each failed on its bad input::
+
+   FLOORPLAN CHECK PASSED
+   SPARE CHECK PASSED: 42 groups, 966 cells
+   SCAN SHIFT PASS: 6_final
+   PASS slvt-share 22.1% of cells (10359 of 46799), limit 35% (the specification's)
+   slow            274.7       73.5  PASS
+   typical         200.4       54.2  PASS
+   fast            160.5       44.4  PASS
+   CLOCK TREE CHECK PASSED
+   PASS clock-trunk  138 trunk nets checked (328 cluster nets into the gates, 40 leaf nets of the ungated tree and 937 nets below the gates not checked); 0 trunk nets off the rule
+   DFM REPORT CLEAN
+   ABSTRACT CHECK PASSED
+
+The trunk rule counts every net that drives a clock buffer, so the 28 chain buffers ahead of
+spare gates made their input nets trunk nets: 138 against R19's 111, all on the rule. The
+spare gates themselves add none (R23a: 115, without chain buffers).
+
+Against R19
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R19 (release 2.0)
+     - R23c (spares)
+   * - final cells, SLVT share
+     - 45,480, 22.8%
+     - 46,799, 22.1%
+   * - cell area (sign-off, without SRAMs)
+     - 7,581.3 um2
+     - 7,802.3 um2
+   * - utilization at global route
+     - not recorded
+     - 56%
+   * - setup WNS at SS, 850 MHz and 800 MHz
+     - +5.6, +79.6 ps
+     - +3.1, +52.8 ps
+   * - hold WNS at FF, func and shift
+     - +10.1, +9.5 ps
+     - +10.0, +10.0 ps
+   * - skew and insertion at SS, TT, FF
+     - 49.5/269.4, 44.5/203.8, 42.0/168.1 ps
+     - 73.5/274.7, 54.2/200.4, 44.4/160.5 ps
+   * - clock gates, trunk nets
+     - 895, 111
+     - 937 (42 spare), 138
+   * - scan chains
+     - 8 of 1,178 or 1,179 flops
+     - 8 of 1,188 or 1,189 flops
+   * - global-route overflow
+     - 0
+     - 0
+   * - power and leakage on the workload at TT, 850 MHz
+     - 43.8 mW, not recorded
+     - 44.1 mW, 1.23 mW
+   * - static IR drop, VSS and VDD
+     - 1.27%, 1.09%
+     - 1.01%, 0.89%
+
+R19's clock gate count is R23c's less the 42 spare gates; it was not read off R19's database.
+Skew at SS rose from 49.5 to 73.5 ps, under the 80 ps limit; its latest sinks are the queue's
+valid flops in both R23b and R23c.
+
+At 800 MHz the same database has +52.8 ps of setup slack at SS and 42.5 mW on the workload at TT.
+``make signoff`` exited 0: both configurations SIGNOFF PASS and every own check passed. The views
+were rebuilt from this database by ``make update-views`` before sign-off, whose ``rebuilt``
+check held the committed copies equal to them (7 of 7 items in each configuration).
+Not run on R23c: the release run in a fresh clone.

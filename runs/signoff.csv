@@ -1,29 +1,29 @@
 name,figure,value
 kalonji_btb,bench_l2_redirect_cycles,4
 kalonji_btb,bench_predictions_per_kcycle,1000
-kalonji_btb,cell_area_um2,7581.32
+kalonji_btb,cell_area_um2,7802.31
 kalonji_btb,core_area_um2,24061.7
 kalonji_btb,die_area_um2,24740.8
 kalonji_btb,excepted_endpoints,0
 kalonji_btb,exceptions,2
-kalonji_btb,hold_slack_ns,0.009479
+kalonji_btb,hold_slack_ns,0.009999
 kalonji_btb,period_ns,1.25
-kalonji_btb,power_mw,42.2354
-kalonji_btb,setup_slack_ns,0.07963
+kalonji_btb,power_mw,42.5277
+kalonji_btb,setup_slack_ns,0.05284
 kalonji_btb,synth_cells,42788
-kalonji_btb,timed_endpoints,40920
-kalonji_btb,wire_length_um,406362
+kalonji_btb,timed_endpoints,41084
+kalonji_btb,wire_length_um,415507
 kalonji_btb_850,bench_l2_redirect_cycles,4
 kalonji_btb_850,bench_predictions_per_kcycle,1000
-kalonji_btb_850,cell_area_um2,7800.34
+kalonji_btb_850,cell_area_um2,7802.31
 kalonji_btb_850,core_area_um2,24061.7
 kalonji_btb_850,die_area_um2,24740.8
 kalonji_btb_850,excepted_endpoints,0
 kalonji_btb_850,exceptions,2
-kalonji_btb_850,hold_slack_ns,0.009554
+kalonji_btb_850,hold_slack_ns,0.009999
 kalonji_btb_850,period_ns,1.176
-kalonji_btb_850,power_mw,44.0807
-kalonji_btb_850,setup_slack_ns,0.001695
+kalonji_btb_850,power_mw,44.1198
+kalonji_btb_850,setup_slack_ns,0.003077
 kalonji_btb_850,synth_cells,42788
 kalonji_btb_850,timed_endpoints,41084
-kalonji_btb_850,wire_length_um,415329
+kalonji_btb_850,wire_length_um,415507

@@ -19,20 +19,22 @@ release 1.2's too. One RTL restructuring inside the existing cycle boundaries wa
 R16): the update unit keeps its oldest packet in a fixed head register with its L1 set decoded at
 the port, and the hit queue's valid bits leave the entries' clock gates.
 
-**Release 2.1 (spare cells) is in progress on main and not signed off.** From commit ef9639d the
-floorplan places 42 spare groups of 23 LVT cells for metal-only changes, so main no longer
-builds release 2.0's layout; rebuild release 2.0 from 5bfdf9d. The layout with spares went
-through global route with no failing path group (R22) and through the whole flow (R23), but has
-not yet passed sign-off: see "Open". The views committed under `views/` at 36e4e51 come from
-R23a's database, which failed sign-off's IR check; release 2.0's views are those at 5bfdf9d. No
-RTL, constraint or bench file changed for release 2.1, and nothing is in `signoff/pending`.
+**Release 2.1 (spare cells) is signed off in the working checkout but not yet released.** From
+commit ef9639d the floorplan places 42 spare groups of 23 LVT cells for metal-only changes, so
+main no longer builds release 2.0's layout; rebuild release 2.0 from 5bfdf9d. Run R23c
+(`runs/r23_full_flow_spares.rst`), built from the power grid stage on with the flow of 187c457,
+gave SIGNOFF PASS for `kalonji_btb_850` (+3.1 ps setup at 1.176 ns) and `kalonji_btb` (+52.8 ps
+at 1.25 ns) on one database, with the lock group and every own check passing, the spare check
+and the DFM report included; its views and spare map are committed under `views/`. The release
+run from a fresh clone has not been made, so release 2.1 has no release commit yet. No RTL,
+constraint or bench file changed for release 2.1, and nothing is in `signoff/pending`.
 
 ## Targets and results
 
 These are release 2.0's results, from run R19 (commit 5bfdf9d, built in the working checkout), on
 sign-off's extraction where timing is concerned. The release run R20 rebuilt the same final
-database byte for byte and gave the same sign-off figures. Release 2.1 has no signed-off figures
-yet.
+database byte for byte and gave the same sign-off figures. Release 2.1's figures from R23c are
+in its record, against R19's.
 
 | Target | 800 MHz grade | 850 MHz grade | Result |
 |---|---|---|---|
@@ -163,34 +165,22 @@ runs and the own checks.
   global placement guard, the own spare check with its bad inputs (a group removed, a spare SE
   on its tie-low net) run in CI beside the floorplan check, the spare map script and the
   placement picture without wires or power grid (`make images`), and the trial through global
-  route (R22). Design review rows G1, G2 and G5 are answered; G3 and G4 wait for sign-off.
+  route (R22). Design review rows G1 to G5 are answered (R22, R23c).
+- Release 2.1 full flow (R23c): the ECO stage grows buffers and inverters on paths that are all
+  SLVT, the tree stage buffers spare gates toward the registers' mean latency, and the SRAM
+  grid's 1.5 um halo lets the core straps reach the rail beside each SRAM; SIGNOFF PASS of both
+  configurations on one database with every own check, the views and spare map rebuilt from it.
 - The R19 record's 800 MHz paragraph no longer runs into its code block.
 
 ## Open
 
-- Release 2.1 is not signed off. Done so far: the spare stage at floorplan (`flow/spares.tcl`,
-  `flow/spare_grid.tcl`: 42 groups, 966 cells, 112.7 um2, with a fixed filler in each of the 588
-  padding sites), dont_touch on spare gates, ties and tie nets, a constraint guard at global
-  placement that passes only the 42 tied spare gate enables, the own spare check
-  (`make check-spares`) with its two bad inputs in CI, and the trial through global route (R22,
-  `runs/r22_spare_trial_route.rst`: +9.6 ps setup, +10.9 ps hold, no overflow, no group failing,
-  46,776 cells, 56% utilization). The whole flow (R23, `runs/r23_full_flow_spares.rst`) has not
-  yet given a signed-off database:
-  - R23a (commit 83b1a31, views committed at 36e4e51): setup +1.7 ps after a new ECO step that
-    grows buffers and inverters on paths whose cells are all SLVT, and sign-off of
-    `kalonji_btb_850` failed only `ir`: 5.33% of static drop on VSS (limit 3%) at two
-    `BUFx12f` clock buffers in the row along the halo below `u_l2_even_way2`, whose VSS rail the
-    core grid did not reach. The own clock tree check failed on the spare flops (skew 87.7 ps at
-    SS, limit 80), and the SLVT-share check's bad input could not be built (dont_touch).
-  - R23b: spare clock gates now get chain buffers toward the registers' mean latency (skew 73.6
-    ps at SS on the flow's extraction), and the generator skips dont_touch cells; an ECO move of
-    the clock buffers off those rails cost setup (-15.6 ps) and hold (-1.9 ps) and was dropped.
-  - R23c: the SRAM grid's halo is now 1.5 um, so the core straps reach that rail; this pass was
-    started from the power grid stage and its result is not recorded here.
-
-  Still to do: a signed-off database at both grades, the spare map and views from it with
-  `[[rebuilt]]`, the before-and-after table against R19, the release run in a fresh clone, and
-  the README's release 2.1 opening and targets table.
+- Release 2.1 is not released. R23c's database passes sign-off at both grades with every own
+  check, in the working checkout (`runs/r23_full_flow_spares.rst`, with the failed passes R23a
+  and R23b and the table against R19). Still to do: the release run (a fresh clone at the
+  release commit, an empty build folder, one `make signoff`, then `--release` of both
+  configurations), and then the README's release 2.1 opening, targets table and releases row.
+  The trunk rule counts the 28 chain buffers ahead of spare gates, so R23c has 138 trunk nets
+  against R19's 111, all on the rule.
 - Blocks fetched during the sweep that turns L2 lookups on are updated after it with no L2 way
   and can leave a second copy of their branch, as after invalidate-all. The design removes such
   copies as it removes any duplicate, but the bench measures the copies only with fetch held
