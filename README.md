@@ -7,7 +7,7 @@ late second-level hits, and an update unit trains both levels from completion. I
 a flat hard macro on ASAP7 at SS (0.63 V, 100 C), and from release 2.0 one layout serves two
 speed grades, 850 MHz and 800 MHz.
 
-![Routed design of release 2.0 (R19): even SRAM bank along the north edge, odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r19_routed.png)
+![Final placement of the release 2.1 layout (R23c) without wires or power grid: the 42 spare groups in green on a 20 um grid, the even SRAM bank along the north edge, the odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r23_placement.png)
 
 **Release 2.0 (commit 5bfdf9d) is the signed-off release.** It closes the block at 850 MHz and
 signs the same layout off at 800 MHz: run R20 (`runs/r20_release.rst`), one `make signoff` in a
