@@ -338,7 +338,8 @@ Release 2.1 review
 The plan for release 2.1 (the plan's section "Release 2.1: spare cells") was worked through
 against the flow scripts and the sign-off command's help. Five faults could be shown, and the
 plan carries each fix. Results are from R22 (global route) and R23 (the whole flow and
-sign-off, R23c the pass that signed off).
+sign-off, R23c the pass that signed off). The release run R24, in a fresh clone of the release
+commit, built R23c's databases again byte for byte, so its answers stand for release 2.1.
 
 .. list-table::
    :header-rows: 1

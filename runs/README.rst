@@ -448,6 +448,16 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,485
      - 46,799
+   * - R24 release 2.1: ``make signoff`` in a fresh clone of 4b6d475, SIGNOFF PASS of ``kalonji_btb_850`` and ``kalonji_btb`` with the lock group and every own check, both ``--release`` runs pass; the same final database as R23c (``runs/r24_release.rst``)
+     - 4b6d475
+     - sign-off run
+     - +3.1 (+52.8 at 800 MHz)
+     - 0
+     - +10.0 (func and shift at FF)
+     - 0
+     - 0
+     - 13,485
+     - 46,799
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -182,7 +182,9 @@ At 800 MHz the same database has +52.8 ps of setup slack at SS and 42.5 mW on th
 ``make signoff`` exited 0: both configurations SIGNOFF PASS and every own check passed. The views
 were rebuilt from this database by ``make update-views`` before sign-off, whose ``rebuilt``
 check held the committed copies equal to them (7 of 7 items in each configuration).
+
 .. image:: r23_placement.png
    :alt: R23c's final placement without wires or power grid (make images): the 42 spare groups in green on a 20 um grid, clear of the SRAMs, their halos, the pin channels and the keep-out
 
-Not run on R23c: the release run in a fresh clone.
+The release run in a fresh clone of 4b6d475 (R24, ``r24_release.rst``) rebuilt the same
+databases byte for byte.

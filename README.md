@@ -9,52 +9,52 @@ speed grades, 850 MHz and 800 MHz.
 
 ![Final placement of the release 2.1 layout (R23c) without wires or power grid: the 42 spare groups in green on a 20 um grid, the even SRAM bank along the north edge, the odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r23_placement.png)
 
-**Release 2.0 (commit 5bfdf9d) is the signed-off release.** It closes the block at 850 MHz and
-signs the same layout off at 800 MHz: run R20 (`runs/r20_release.rst`), one `make signoff` in a
-fresh clone from an empty build folder, gave SIGNOFF PASS for `kalonji_btb_850` and for
-`kalonji_btb` on the one final database, with the lock group in the same runs, every project
-check passing and the DFM hand-off report clean, and both `--release` runs passed. The function
-is release 1.2's, cycle for cycle, with the locked bench, and the outline, pins and pin order are
-release 1.2's too. One RTL restructuring inside the existing cycle boundaries was needed (run
-R16): the update unit keeps its oldest packet in a fixed head register with its L1 set decoded at
-the port, and the hit queue's valid bits leave the entries' clock gates.
+**Release 2.1 (commit 4b6d475) is the signed-off release.** It lays release 2.0's design out
+again with 42 spare groups of 23 LVT cells on a 20 um grid, so that a later fix of function can
+be made in metal and vias alone; the spare map is `views/kalonji_btb.spares.txt` and the spare
+cells section of the integration notes. Run R24 (`runs/r24_release.rst`), one `make signoff` in a
+fresh clone of 4b6d475 from an empty build folder, gave SIGNOFF PASS for `kalonji_btb_850`
+(+3.1 ps of setup at 1.176 ns) and for `kalonji_btb` (+52.8 ps at 1.25 ns) on the one final
+database, with the lock group in the same runs, every project check passing (the spare and
+abstract checks included) and the DFM hand-off report clean, and both `--release` runs passed.
+Its databases are byte-identical to those of run R23c in the working checkout
+(`runs/r23_full_flow_spares.rst`, with the failed passes and the table against release 2.0).
+No RTL, constraint or bench file changed for release 2.1: the function is release 1.2's, cycle
+for cycle, with the locked bench, and the outline, pins and pin order are release 1.2's.
+Nothing is in `signoff/pending`.
 
-**Release 2.1 (spare cells) is signed off in the working checkout but not yet released.** From
-commit ef9639d the floorplan places 42 spare groups of 23 LVT cells for metal-only changes, so
-main no longer builds release 2.0's layout; rebuild release 2.0 from 5bfdf9d. Run R23c
-(`runs/r23_full_flow_spares.rst`), built from the power grid stage on with the flow of 187c457,
-gave SIGNOFF PASS for `kalonji_btb_850` (+3.1 ps setup at 1.176 ns) and `kalonji_btb` (+52.8 ps
-at 1.25 ns) on one database, with the lock group and every own check passing, the spare check
-and the DFM report included; its views and spare map are committed under `views/`. The release
-run from a fresh clone has not been made, so release 2.1 has no release commit yet. No RTL,
-constraint or bench file changed for release 2.1, and nothing is in `signoff/pending`.
+Release 2.0 (commit 5bfdf9d, run R20) has the same function and grades without spare cells; main
+no longer builds its layout, so rebuild it from its commit. It needed one RTL restructuring
+inside the existing cycle boundaries (run R16): the update unit keeps its oldest packet in a
+fixed head register with its L1 set decoded at the port, and the hit queue's valid bits leave
+the entries' clock gates.
 
 ## Targets and results
 
-These are release 2.0's results, from run R19 (commit 5bfdf9d, built in the working checkout), on
-sign-off's extraction where timing is concerned. The release run R20 rebuilt the same final
-database byte for byte and gave the same sign-off figures. Release 2.1's figures from R23c are
-in its record, against R19's.
+These are release 2.1's results, from the release run R24 (commit 4b6d475, a fresh clone), on
+sign-off's extraction where timing is concerned; R23c in the working checkout built the same
+databases byte for byte. Release 2.0's figures (R19) stand beside them in R23's record.
 
 | Target | 800 MHz grade | 850 MHz grade | Result |
 |---|---|---|---|
-| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +5.6 ps at 1.176 ns, +79.6 ps at 1.25 ns; shift +5.45 ns |
-| Port budgets: redirect and `pred_ready` in, update in, predictions out, other ports | 600, 650, 450, 650 ps | 565, 612, 425, 612 ps | met in both grades (redirect and `pred_ready` group +55.9 ps at 850 MHz) |
-| Hold, 10 ps uncertainty | met at every corner | same | +10.1 ps in func and +9.5 ps in shift at FF |
+| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +3.1 ps at 1.176 ns, +52.8 ps at 1.25 ns; shift +5.42 ns |
+| Port budgets: redirect and `pred_ready` in, update in, predictions out, other ports | 600, 650, 450, 650 ps | 565, 612, 425, 612 ps | met in both grades (redirect and `pred_ready` group +25.5 ps at 850 MHz, `make path-groups` on the final database with sign-off's extraction) |
+| Hold, 10 ps uncertainty | met at every corner | same | +10.0 ps in func and in shift at FF |
 | Function of the final netlist | the bench passes on every netlist | same | 24 of 24 gate-level runs pass; the final netlist is equivalent to the RTL |
 | Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 | 1,000 (bench `+test=workload`) |
 | L2 hit to fetch redirect | at most 5 cycles | same | 4 (bench `+test=l2_override`) |
-| Cells | about 50,000 estimated | same | 42,788 synthesized, 45,480 in the final database |
+| Cells | about 50,000 estimated | same | 42,788 synthesized, 46,799 in the final database (966 of them spare cells) |
 | Outline, pins and pin order | die 175.878 x 140.670 um, release 1.2's pins | same | kept (floorplan check, `check-abstract`) |
 | Keep-out, pin edges, macro rows, corridor blockage | as planned | same | floorplan check passes on the final database |
-| SLVT share | at most 35% | same | 22.8% (10,354 of 45,480 cells) |
-| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | same | 49.5 ps and 269.4 ps at SS (44.5 and 203.8 at TT, 42.0 and 168.1 at FF) |
-| Signal slew | Liberty limit, 320 ps | same | worst 290 ps at SS, 305 ps at FF |
-| Clock trunks on M6 and M7, corridor free, padding | DFM report clean | same | clean, all 111 trunk nets on the rule |
+| Spare groups | 23 cells a group on a grid of about 20 um | same | 42 groups, 966 cells, spare check passes on the final database |
+| SLVT share | at most 35% | same | 22.1% (10,359 of 46,799 cells) |
+| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | same | 73.5 ps and 274.7 ps at SS (54.2 and 200.4 at TT, 44.4 and 160.5 at FF) |
+| Signal slew | Liberty limit, 320 ps | same | worst 301 ps at SS, 318 ps at FF |
+| Clock trunks on M6 and M7, corridor free, padding | DFM report clean | same | clean, all 138 trunk nets on the rule (111 in release 2.0; the 27 more feed the chain buffers ahead of spare clock gates) |
 | Routing, DRC, LVS | clean | same | 0 router markers; routing, DRC and LVS pass |
-| Static IR drop | 3% per rail | same | 1.27% on VSS, 1.09% on VDD with the 850 MHz power (SRAM power an estimate) |
-| Power on the workload at TT | recorded | recorded | 43.8 mW at 850 MHz (SRAMs 35.5 mW, an estimate) |
-| Scan shift through every chain | eight chains | same | passes, 1,178 or 1,179 flops a chain |
+| Static IR drop | 3% per rail | same | 1.01% on VSS, 0.89% on VDD with the 850 MHz power (SRAM power an estimate) |
+| Power on the workload at TT | recorded | recorded | 44.1 mW at 850 MHz, 42.5 mW at 800 MHz, leakage 1.23 mW (SRAMs 35.5 mW, an estimate) |
+| Scan shift through every chain | eight chains | same | passes, 1,188 or 1,189 flops a chain, the spare flops included |
 | Four-state reset | no unknown control output | same | passes on the RTL, the synthesized and the final netlist |
 | Function sign-off | lock, design, bench, mutants, coverage | same | passes in both configurations (coverage 100% of lines, 99.4% of branches) |
 
@@ -66,10 +66,12 @@ in its record, against R19's.
 | 1.1 | f3dc6f7 | R12 (`runs/r12_release.rst`) | 800 MHz, signed off, DFM report clean | clone, `git checkout f3dc6f7`, `make signoff` |
 | 1.2 | 1133ad8 | R14 (`runs/r14_eco_l2_enable.rst`) | release 1.1 with the L2 lookup enable, an ECO of 11 cells on its routed database, signed off | clone, `git checkout 1133ad8`, `make signoff` (R14 ran `make views` at 344750b first, with the same release 1.1 files) |
 | 2.0 | 5bfdf9d | R20 (`runs/r20_release.rst`), R19 | release 1.2's function at 850 MHz and 800 MHz from one layout, signed off at both | clone, `git checkout 5bfdf9d`, `make signoff` |
+| 2.1 | 4b6d475 | R24 (`runs/r24_release.rst`), R23c | release 2.0 laid out again with 42 spare groups for metal-only changes, signed off at both grades | clone, `git checkout 4b6d475`, `make signoff` |
 
 A rebuild of an older release starts from an empty build folder and reproduces its layout and
 its sign-off. Its lock group compares the project with today's locked limits and bench, which
-are release 2.0's, so it is not part of that rebuild. The releases are named by commit, since a
+have not changed since release 2.0 (R20 and R24 passed it), so for earlier releases it is not
+part of that rebuild. The releases are named by commit, since a
 clone carries no tags.
 
 ## Building and testing
@@ -115,9 +117,10 @@ which the sign-off configurations set for each grade. The flow closes the 850 MH
 
 Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache
 folder. `NUM_CORES` sets the thread count (8 unless given); at a fixed count the flow gives the
-same database. From an empty build folder at `NUM_CORES=8`, R20 took 1 h 18 min to the views,
-33 minutes of it in detailed routing at a peak of 20.2 GB, and 32 minutes more for both sign-off
-runs and the own checks.
+same database. From an empty build folder at `NUM_CORES=8`, R24 (release 2.1) took 1 h 45 min
+in all: 1 h 15 min to the GDS, 32 minutes of it in detailed routing at a peak of 22.3 GB, and
+30 minutes for the views, both sign-off runs and the own checks. R20 (release 2.0) took
+1 h 50 min.
 
 ## Repository
 
@@ -130,7 +133,7 @@ runs and the own checks.
 | `scripts/` | the project's own checks and reports |
 | `tests/cases/` | bad inputs that each own check must fail on, the ECO resize trial and the trunk keep-out trial |
 | `signoff/` | sign-off configurations of both grades, their shared layout part and the locked limits; a miss would be listed in `signoff/pending` |
-| `views/` | hand-off abstract, timing models and mode SDCs of release 2.0, generated by `make update-views` |
+| `views/` | hand-off abstract, timing models and mode SDCs and the spare map of release 2.1, generated by `make update-views` |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each |
 
@@ -171,16 +174,20 @@ runs and the own checks.
   grid's 1.5 um halo lets the core straps reach the rail beside each SRAM; SIGNOFF PASS of both
   configurations on one database with every own check, the views and spare map rebuilt from it.
 - The R19 record's 800 MHz paragraph no longer runs into its code block.
+- Release run (R24): one `make signoff` in a fresh clone of 4b6d475 beside the project checkout
+  took 1 h 45 min at eight threads (largest process 22.3 GB), rebuilt R23c's databases byte for
+  byte, reproduced the committed views (`rebuilt` 7 of 7 in both configurations), gave SIGNOFF
+  PASS for both configurations with every own check passing and failing on its bad input, and
+  both `--release` runs passed. The trunk rule counts the nets into the 28 chain buffers ahead
+  of spare clock gates, so release 2.1 has 138 trunk nets against release 2.0's 111, all on the
+  rule.
 
 ## Open
 
-- Release 2.1 is not released. R23c's database passes sign-off at both grades with every own
-  check, in the working checkout (`runs/r23_full_flow_spares.rst`, with the failed passes R23a
-  and R23b and the table against R19). Still to do: the release run (a fresh clone at the
-  release commit, an empty build folder, one `make signoff`, then `--release` of both
-  configurations), and then the README's release 2.1 opening, targets table and releases row.
-  The trunk rule counts the 28 chain buffers ahead of spare gates, so R23c has 138 trunk nets
-  against R19's 111, all on the rule.
+- Margins of release 2.1 (R24) are thin in places, though every target is met: setup +3.1 ps
+  at 1.176 ns (the hit queue's clock-gate enables), skew 73.5 ps at SS against 80 ps (release
+  2.0: 49.5 ps; the latest sinks are the queue's valid flops), signal slew 318 ps at FF against
+  320 ps, and the redirect and `pred_ready` group +25.5 ps against release 2.0's +55.9 ps.
 - Blocks fetched during the sweep that turns L2 lookups on are updated after it with no L2 way
   and can leave a second copy of their branch, as after invalidate-all. The design removes such
   copies as it removes any duplicate, but the bench measures the copies only with fetch held
@@ -192,6 +199,7 @@ runs and the own checks.
   did run after one (R23a: the incremental route stopped on a queue flop's SE pin, and the
   whole die was routed again with 0 markers); the stopped session holds about 20 GB beside that
   route.
-- CI time: `.ci/run` passed in 759 s in a fresh clone of 187c457 with an empty HOME while the
-  R23c flow shared the machine (620 s at 1bd9b1f beside an ECO route), and in 1,218 s in one of 5f79c1e on an idle machine of another
-  host; earlier hosts took up to 1,503 s, so the 20-minute aim rests on the host.
+- CI time: `.ci/run` passed in 611 s on the CI host at 4b6d475, in 759 s in a fresh clone of
+  187c457 with an empty HOME while the R23c flow shared the machine, and in 1,218 s in one of
+  5f79c1e on an idle machine of another host; earlier hosts took up to 1,503 s, so the
+  20-minute aim rests on the host.
