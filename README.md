@@ -199,7 +199,8 @@ in all: 1 h 15 min to the GDS, 32 minutes of it in detailed routing at a peak of
   did run after one (R23a: the incremental route stopped on a queue flop's SE pin, and the
   whole die was routed again with 0 markers); the stopped session holds about 20 GB beside that
   route.
-- CI time: `.ci/run` passed in 611 s on the CI host at 4b6d475, in 759 s in a fresh clone of
+- CI time: `.ci/run` passed in 562 s in a fresh clone of 00bc1c2 with an empty HOME on this
+  machine with nothing else running, in 611 s on the CI host at 4b6d475, in 759 s in a fresh clone of
   187c457 with an empty HOME while the R23c flow shared the machine, and in 1,218 s in one of
   5f79c1e on an idle machine of another host; earlier hosts took up to 1,503 s, so the
   20-minute aim rests on the host.
