@@ -144,9 +144,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-spares check-spares-bad 
 	check-clock-tree check-clock-tree-bad check-dfm check-dfm-bad check-views-bad \
 	check-abstract check-abstract-bad
 
-# Both grades of release 2.1 sign off the one final database, 850 MHz first, whose parasitics feed
-# the own clock check, then 800 MHz. Release 2.2, the ECO on that database, follows in the same
-# order. Every step runs even when an earlier one fails, and the target fails if any did.
+# Both grades sign off the one final database, 850 MHz first, whose parasitics feed the own clock
+# check, then 800 MHz. Every step runs even when an earlier one fails, and the target fails if any did.
 # Each step is a recipe line of its own that notes a failure in SIGNOFF_FAILED, because make -n
 # runs a whole line that calls $(MAKE) and would otherwise start the sign-off runs.
 .PHONY: signoff own-checks
@@ -160,13 +159,6 @@ signoff: $(FINAL_ODB) $(FLOW_DIR)/6_final.gds views
 		SPEF_FAST=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/FF.spef || echo "own checks" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kalonji_btb.toml --record --out $(SIGNOFF_OUT_800) | tee build/signoff.log \
 		|| echo "kalonji_btb sign-off" >> $(SIGNOFF_FAILED)
-
-	$(MAKE) --no-print-directory -k eco-final eco-views || echo "release 2.2 ECO stage, GDS or views" >> $(SIGNOFF_FAILED)
-	signoff run signoff/kalonji_btb_850_queue_enable.toml --record --out $(ECO_SIGNOFF_OUT_850) \
-		| tee build/signoff_850_queue_enable.log || echo "kalonji_btb_850_queue_enable sign-off" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k eco-own-checks || echo "release 2.2 own checks" >> $(SIGNOFF_FAILED)
-	signoff run signoff/kalonji_btb_queue_enable.toml --record --out $(ECO_SIGNOFF_OUT) \
-		| tee build/signoff_queue_enable.log || echo "kalonji_btb_queue_enable sign-off" >> $(SIGNOFF_FAILED)
 
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 
@@ -270,6 +262,3 @@ check-views-bad: $(FLOW_DIR)/6_final.odb
 views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/kalonji_btb.gds \
 	$(VIEWS_DIR)/kalonji_btb.v $(VIEWS_DIR)/kalonji_btb.spef
 	@ls $(VIEWS_DIR)
-
-# Release 2.2 ECO
-include eco/queue_enable.mk

@@ -412,7 +412,9 @@ The plan for release 2.2 (the plan's section "Release 2.2: the hit queue enable"
 through against the interface page, the update unit, top and queue RTL, the spare stage and map,
 the integration notes, release 2.1's release record, the sign-off command's notes on ECOs and
 ``[frozen]``, and release 2.1's synthesized netlist. Five faults could be shown, and the plan
-carries each fix. Results are from R25, the ECO on R24's database in the working checkout.
+carries each fix. Results are from R25, the ECO on R24's database in the working checkout. The
+ECO was not signed off and release 2.3 replaced it, so these rows give the state at commit
+9513240, where the ECO's scripts run.
 
 .. list-table::
    :header-rows: 1
@@ -481,3 +483,53 @@ carries each fix. Results are from R25, the ECO on R24's database in the working
      - the CI log
      - added to ``.ci/run``: early sign-off of both ECO configurations on the patched
        synthesis; ``.ci/run`` passed with it in a fresh clone of the R25 commit (532 s)
+
+Release 2.3 review
+------------------
+
+Release 2.3 mends the L2 read rule for visits inside a kept pair (the plan's section "Release
+2.3: second-level reads in a kept pair"). The failing cases below were worked through the RTL,
+the reference model and the interface page, which all followed the old rule, and the bench now
+holds them as directed cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - J1
+     - An even block ``B`` holds an L2 jump at halfword 4 and has left the L1. Fetch enters it at
+       halfword 8, falls through to ``B+1``, whose L1 jump goes back to ``{B, 0}``. The read of
+       ``B`` served only halfword 8 and on, so the revisit at halfword 0 is never read and
+       never overridden.
+     - high
+     - A bank that serves the fetch block is read again when the entry offset is lower than the
+       one its last read served.
+     - ``+test=l2_override``, case 1 of the pair revisits
+     - fails on the old rule at 24, 32 and 40 entries (no override of the revisit), passes with
+       an override four cycles after the miss
+   * - J2
+     - ``B`` (even) hits in the L1 at halfword 5 and jumps inside itself to halfword 8; the odd
+       read of ``B+1``, tied to the next prediction, is off the path and goes into the queue
+       after fetch has passed ``B+1``, which then has no read of its own.
+     - high
+     - The odd bank's read from the even block waits for the loop's next prediction; when that
+       prediction is not in ``B+1`` the odd flag is cleared, so ``B+1`` is read on its visit.
+     - ``+test=l2_override``, case 2
+     - fails on the old rule at 24, 32 and 40 entries, passes with an override four cycles
+       after the miss
+   * - J3
+     - As J2 with the wait ending on the path: ``B`` jumps to ``{B+1, 8}``, and the odd block's
+       L1 jump leads back through ``B`` to ``{B+1, 0}``, below the served halfword 8, where the
+       L2 holds a jump at halfword 4.
+     - medium
+     - The waited-for prediction's entry offset becomes the odd read's served offset, so the
+       lower revisit is read again as in J1.
+     - ``+test=l2_override``, case 3
+     - fails on the old rule at 24, 32 and 40 entries, passes with an override four cycles
+       after the miss

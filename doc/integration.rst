@@ -7,12 +7,12 @@ speed grades, 850 MHz and 800 MHz (SS, 0.63 V, 100 C). Its signal pins sit on th
 and north edges, a 10 um corridor on M7 crosses it from north to south for the core's buses,
 and its northeast corner is left free for the core.
 
-The function is release 1.2's, which added the L2 lookup enable to release 1.1 (see
-"Channels"). The two grades have the same function, ports, pins and outline, and differ only in
-the clock period and the port budgets.
+The function is release 2.3's. Enable packets set the BTB enable, the L2 lookup enable and the
+hit queue enable (see "Channels"). The two grades have the same function, ports, pins and
+outline, and differ only in the clock period and the port budgets.
 
-Figures on this page come from run R19, the release 2.0 database built in the working
-checkout at 5bfdf9d, on sign-off's extraction. Sign-off passes that database at both grades.
+Figures on this page come from run R26, the release 2.3 database built in the working checkout,
+on sign-off's extraction. Sign-off passes that database at both grades.
 
 Speed grades
 ------------
@@ -54,15 +54,10 @@ Views
 constraints into the committed folder ``views/``, and ``make signoff`` builds the views again
 so that sign-off can hold the committed copies equal to them. The two grades' timing models
 differ only in their library name, because a model holds the block's own arcs, which do not
-depend on the clock period; the grade is in the functional SDC. Release 1.1's views stay at
-commit f3dc6f7 under ``views/``, and release 1.2's at commit 1133ad8 under ``views/l2_enable/``.
-
-Release 2.2 is a metal-only ECO on release 2.1's final database, and its views come from the
-ECO's final database (``build/eco/queue_enable/flow/6_final.odb``). ``make eco-views`` builds
-them into ``build/eco/queue_enable/views/`` and ``make update-eco-views`` copies the committed
-ones into ``views/queue_enable/`` under the same file names as release 2.1's, which stay in
-``views/``. The layout, netlist and parasitics of release 2.2 are built, not committed. Its
-spare map marks the used cells (see "Spare cells").
+depend on the clock period; the grade is in the functional SDC. Earlier releases' views stay
+at their commits: release 1.1's at f3dc6f7, release 2.0's at 5bfdf9d and release 2.1's at
+4b6d475 under ``views/``, release 1.2's at 1133ad8 under ``views/l2_enable/``, and the views of
+the release 2.2 ECO, which was not signed off, at 9513240 under ``views/queue_enable/``.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +214,7 @@ Clock and reset
 
 ``clk`` enters on M6 at the middle of the west edge and is the core clock, at 850 or 800 MHz.
 The block has no other clock and no crossing. Its tree reaches every flip-flop and SRAM clock
-pin with the insertion delay and skew below, measured in R19 on extracted wires by the
+pin with the insertion delay and skew below, measured in R26 on extracted wires by the
 project's clock script. The tree does not depend on the grade. The timing models count their
 arcs from the ``clk`` pin.
 
@@ -230,14 +225,14 @@ arcs from the ``clk`` pin.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 269.4
-     - 49.5
+     - 269.2
+     - 76.0
    * - TT
-     - 203.8
-     - 44.5
+     - 197.2
+     - 56.4
    * - FF
-     - 168.1
-     - 42.0
+     - 159.8
+     - 47.6
    * - limit
      - 350
      - 80
@@ -260,20 +255,15 @@ block with every resolved branch of that block as ``upd_meta``, unchanged and wh
 branch's offset. A branch update whose ``upd_meta`` names the wrong way writes that way anyway,
 which costs a duplicate that the block later removes, never a wrong prediction beyond a miss.
 
-As in release 1.2, an enable packet (``upd_op`` 1) selects its setting with ``upd_type``: 0 sets
-the BTB enable, 1 sets the L2 lookup enable, and 2 and 3 change nothing. This is the one change
-at the ports since release 1.1. A completion unit written for release 1.1 that leaves
-``upd_type`` at any other value than 0 on an enable packet must be changed, since the BTB enable
-then stays as it was. Every enable packet still drops the lookups in flight, and a packet that
-turns L2 lookups on also invalidates everything, with the 256-cycle sweep and ``upd_ready`` low,
-as invalidate-all does (Kalonji-BTB interface, "Configuration").
-
-From release 2.2, selector 2 sets the hit queue enable, which resets to 1 and which
-invalidate-all leaves as it is. While it is 0 the queue gives no predictions, while lookups,
-overrides and refills go on, so software can measure what the queue gives or run without it.
-Selector 3 still changes nothing, and with the setting at 1 the block behaves as release 2.1.
-A completion unit written for release 2.1 needs no change unless it sent selector 2 and relied
-on its having no effect.
+An enable packet (``upd_op`` 1) sets one setting to ``upd_taken``, selected by ``upd_type``:
+0 selects the BTB enable, 1 the L2 lookup enable and 2 the hit queue enable, and 3 changes
+nothing. A completion unit written for release 1.1, which had only the BTB enable, must send
+``upd_type`` 0 on its enable packets. Every enable packet drops the lookups in flight, and a
+packet that turns L2 lookups on also invalidates everything, with the 256-cycle sweep and
+``upd_ready`` low, as invalidate-all does (Kalonji-BTB interface, "Configuration"). The hit
+queue enable resets to 1 and invalidate-all leaves it as it is. While it is 0 the queue gives
+no predictions, while lookups, overrides and refills go on, so software can measure what the
+queue gives or run without it.
 
 Floorplan and routing
 ---------------------
@@ -319,17 +309,18 @@ the chip's supply to these pins, so the chip budget must hold both.
      - Block
    * - static drop, worst rail, with the 850 MHz power
      - 3% of the supply on each rail
-     - 1.27% (VSS), 1.09% (VDD)
+     - 1.01% (VSS), 0.89% (VDD)
    * - power on the workload at TT
      - recorded
-     - 43.8 mW at 850 MHz, 42.2 mW at 800 MHz
+     - 44.3 mW at 850 MHz, 42.7 mW at 800 MHz
 
 Test
 ----
 
 In scan shift ``scan_en`` is high, every clock gate is open and the SRAM chip enables are held
 low, so shifting never writes the L2. The shift clock is 100 MHz (10 ns). There are eight
-chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,178 or 1,179 flip-flops each.
+chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,190 flip-flops each, the two flip-flops of
+each spare group included.
 
 Every flip-flop is an SDFH, which has only an inverted output, so each flip-flop inverts the
 bit that it passes on. A chain therefore inverts when it holds an odd number of flip-flops and
@@ -356,7 +347,7 @@ Estimates
 Spare cells
 -----------
 
-From release 2.1 the layout holds 42 spare groups for changes of function in metal and vias
+The layout holds 42 spare groups for changes of function in metal and vias
 alone. Each group stands at a point of a grid of about 20 um over the standard-cell area and
 holds 23 LVT cells: four ``NAND2x1``, four ``NOR2x1``, four ``INVx1``, two ``BUFx2``, two
 ``AOI22x1``, two ``OAI22x1``, one clock gate ``ICGx1``, two scan flip-flops ``SDFHx1`` and one
@@ -392,16 +383,3 @@ The table below lists each group's place; ``views/kalonji_btb.spares.txt`` lists
 its master, place and pins. Both are generated from the final database.
 
 .. include:: spare_map.rst
-
-Release 2.2 used ten cells of group ``spare_3_4``, beside the update unit's head register, for
-the hit queue enable: ``flop0`` is the register, ``icg0`` its load enable, ``nand0`` to
-``nand3``, ``nor0`` to ``nor2`` and ``inv0`` its decode and the queue's match term. Their
-inputs and outputs are on real nets, they are no longer dont_touch, and the group's tie-high
-net now drives nothing. Note that ``spare_3_4_flop1`` still hangs on the used clock gate with D
-tied low and in its chain, so its clock now runs only in cycles where the hit queue enable
-loads. It can serve a later change only as a register that loads with that same enable, or with
-a hold multiplexer on D. Cutting ``icg0``'s enable again would rewire ``queue_enable_q``.
-``views/queue_enable/kalonji_btb.spares.txt`` marks the used cells with their function and this
-flop as sharing the used gate, and the table below repeats the group list with the used cells.
-
-.. include:: spare_map_queue_enable.rst

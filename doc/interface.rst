@@ -360,27 +360,38 @@ read when one of these holds:
 
 * no pair is kept, or the pair of ``B`` differs from the kept pair;
 * the bank's read flag is clear;
+* the bank serves ``B`` itself, its last read does not wait for its prediction (below), and
+  the entry offset of ``fetch_addr_q`` is lower than the entry offset that this read served;
 * the bank serves ``B`` itself, and the decision of cycle t (below) holds a read of that bank
-  for block ``B`` that is not stale, with the sequence number of the prediction of
-  ``fetch_addr_q``.
+  for block ``B`` that is neither stale nor dropped before t, with the sequence number of the
+  prediction of ``fetch_addr_q``.
 
-The last case covers a block that reaches the loop in the decision cycle of the lookup that
-reads it. Its prediction joins the in-flight record only at the end of that cycle, so the
-decision takes the hit as off the path, and the new read, decided three cycles later, finds
-the prediction and overrides it four cycles after the miss.
+The third case covers a block that the loop reaches again at a lower entry offset, where its
+last read served only the branches at and after a higher one. The last case covers a block
+that reaches the loop in the decision cycle of the lookup that reads it. Its prediction joins
+the in-flight record only at the end of that cycle, so the decision takes the hit as off the
+path, and the new read, decided three cycles later, finds the prediction and overrides it four
+cycles after the miss.
+
+Each read of a bank is tied to the sequence number of the prediction that it serves, and the
+decision serves only that prediction. For the block of ``fetch_addr_q`` this is the
+prediction of ``fetch_addr_q`` in t, and the read served its entry offset. For the odd block
+of a pair entered at its even block it is the loop's next prediction, whose number is that of
+t plus one, and the read waits for it. In the cycle in which the loop makes that prediction,
+unless the odd bank is read again in it, the wait ends: when the block of ``fetch_addr_q`` is
+then the odd block of the kept pair, the read served its entry offset, and otherwise the
+prediction went elsewhere and the odd bank's read flag is cleared, so that the odd block is
+read on its next visit.
 
 A bank that a waiting update takes in cycle t (below) is not read. After a cycle in which a
 bank is read, the pair of ``B`` is kept. When it differs from the pair kept before, the read
 flags are set for the banks read in t and cleared for the others, else the flags of the banks
-read in t are set. A loop that enters a pair at its odd block and branches back to the even
-block reads the even bank when it gets there, and a bank skipped for an update is read on the
-next visit. Note that a lookup can be issued in a cycle that ends in an override, and such a
-lookup is stale at once. The kept pair is forgotten at each redirect, override, enable packet
-and invalidate-all, and the first block after any of them is looked up.
-
-Each read of a bank is tied to the sequence number of the prediction that it serves. For the
-block of ``fetch_addr_q`` this is the sequence number of the prediction of ``fetch_addr_q``,
-and for the odd block of a pair entered at its even block it is that number plus one.
+read in t are set. A read that an update or preload drops still counts as read. A loop that
+enters a pair at its odd block and branches back to the even block reads the even bank when it
+gets there, and a bank skipped for an update is read on the next visit. Note that a lookup can
+be issued in a cycle that ends in an override, and such a lookup is stale at once. The kept
+pair is forgotten at each redirect, override, enable packet and invalidate-all, and the first
+block after any of them is looked up.
 
 .. list-table:: L2 pipeline of a lookup issued in cycle t
    :header-rows: 1
@@ -430,7 +441,8 @@ queue instead.
 
 When two or more ways of a bank hit, the lowest one is used. At the decision of a lookup that
 was not dropped, the highest of them is then noted for invalidation (bank, way, word address),
-unless an invalidation is noted already.
+unless an invalidation is noted at the start of the cycle, even one that is written in that
+cycle. When both banks have a multi-way hit, the even bank's is noted.
 
 Hit queue
 ---------
@@ -526,11 +538,12 @@ Bank conflicts
 
 A branch packet that writes the L2 needs its bank. If the lookup of the same cycle reads that
 bank, the packet waits. After eight waiting cycles, in the ninth, it takes the bank and the
-lookup skips it. A waiting packet holds up the packets behind it. The wait count restarts
+lookup skips it. Only cycles in which the lookup reads its bank count, not cycles of a sweep. A waiting packet holds up the packets behind it. The wait count restarts
 with each packet.
 
-A noted invalidation writes an all-zero word into the noted SRAM and address in a cycle when
-the input buffer is empty, no sweep runs, and the lookup does not read that bank. The word may
+A noted invalidation writes an all-zero word into the noted SRAM and address in a later cycle
+that starts with the input buffer empty, in which no sweep runs and the lookup does not read
+that bank. The word may
 have been rewritten since it was noted. It is then lost, which costs a miss.
 
 Configuration

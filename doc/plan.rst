@@ -601,12 +601,14 @@ but inserts, removals and the age order go on, so an entry inserted meanwhile ca
 the setting is 1 again. The interface page gives the cycle-level rules. With the setting at 1
 the block behaves as release 2.1, cycle for cycle.
 
-The change is made the way a block with built base layers takes a late change: in metal and vias
-alone, on release 2.1's final database, with spare cells. Release 2.1 stays the base. ``rtl/``,
-``tb/``, the flow and both release 2.1 configurations are unchanged, and ``make signoff``
-builds and signs off release 2.1 before the ECO. The RTL, model and bench changes are one patch,
-``eco/queue_enable.patch``, which make applies to a copy under ``build/eco/queue_enable/src``;
-the patch also points that copy's design descriptions at the copied files.
+The change was made the way a block with built base layers takes a late change: in metal and
+vias alone, on release 2.1's final database, with spare cells. The RTL, model and bench changes
+are one patch, ``eco/queue_enable.patch``, which make applies to a copy under
+``build/eco/queue_enable/src``; the patch also points that copy's design descriptions at the
+copied files. The ECO was not signed off (see "Sign-off" below), and release 2.3 carries the
+setting in ``rtl/`` on a new layout. The scripts, make rules and configurations of the ECO stay
+under ``eco/``, outside the build and CI, and run at commit 9513240, where ``make signoff``
+builds release 2.1 and then the ECO.
 
 In the RTL the register ``queue_enable_q`` sits in the update unit beside ``l2_enable_q``, and
 the queue's match enable in the top (``queue_enable``) becomes the AND of the BTB enable, the L2
@@ -693,3 +695,30 @@ release 2.1's final database and keeps ports, pins, pin order, outline, base lay
 clock tree, with the held layers above, and goals set from this plan before the first ECO run:
 no cell added, removed, moved or resized, and at most the 19 changed nets routed again. Every
 own check also runs on the ECO database, the spare check with the ECO's list of used cells.
+
+Release 2.3: second-level reads in a kept pair
+----------------------------------------------
+
+A second-level read serves one prediction, the one whose sequence number it carries, and only
+the branches at and after that prediction's entry offset. Up to release 2.2 a set read flag stood
+for every later visit of its block while the pair was kept. A block revisited at a lower entry
+offset, or the odd block reached after its read's prediction went elsewhere, then had no read
+at all, so an L2 hit that the L1 and the queue missed gave no override, against the five-cycle
+requirement. Two ordinary patterns show it: a loop that leaves a block at its odd neighbour and
+comes back to a lower halfword, and an even block whose own jump stays inside it before fetch
+falls through to the odd block.
+
+Release 2.3 keeps, for each bank, the entry offset that its read served, and the odd bank's read
+from the even block waits for the loop's next prediction to learn where it went. A bank is read
+again when fetch reaches its block below the served offset, and the odd flag is cleared when
+the waited-for prediction left the odd block. The interface page gives the rule, cycle by cycle.
+This is two 4-bit offset registers, a wait bit and two 4-bit compares in the predictor, which sit
+beside the 42-bit pair compare, so the SRAM chip enables get no deeper. The loop, the
+decision and the latency of a read are unchanged, and a pair that fetch passes in order is
+still read once.
+
+The change needs nine flip-flops and about 30 gates, more than the spare groups near the
+predictor hold, and the ECO route of release 2.2 had left corner-spacing markers against held
+wires that no scratch route cleared. So release 2.3 is a new layout of release 2.2's function with the mended rule:
+the same flow, floorplan, outline, pins and spare grid as release 2.1, both grades signed off on
+the one final database, and the spare groups unused again.

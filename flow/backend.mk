@@ -41,7 +41,7 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
 
 # Fill, final database and DEF
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call stamp,$< flow/finish.tcl $(FUNC_SDC) $(BACKEND_COMMON),grade $(SPEED_GRADE))
+	$(call stamp,$< $(FLOW_DIR)/5_eco.spef flow/finish.tcl flow/setup_swap.tcl $(FUNC_SDC) $(BACKEND_COMMON),grade $(SPEED_GRADE))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.stamp
 	$(call run_stage,finish)

@@ -159,6 +159,45 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 puts "Hold swap: [dict size $slowed] cells to a slower threshold"
 
+# Hold by a buffer
+# An endpoint still within the hold margin after the swaps has no cell left to slow, so an RVT
+# BUFx2 goes in front of it, at its driver, where it also drives the driver's wire; up to three go
+# in while the endpoint stays within the margin and its setup above the guard. The buffers join
+# the resize route below, which places them and routes their nets. The flow's estimate here read
+# 4.3 ps better than the final extraction in R26, where the RVT input buffer of scan_in[5] left
+# its first flop's scan input 1.3 ps short at FF in shift.
+set hold_buffers [dict create]
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set hold_ends {}
+foreach scene {slow fast} {
+    foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
+        -slack_max $hold_margin -scenes $scene] {
+        set pin_name [get_full_name [[$end path] pin]]
+        if {$pin_name ni $hold_ends} { lappend hold_ends $pin_name }
+    }
+}
+# ECO_RESIZE=0 leaves the resize route out (below), so no buffer goes in either.
+if {[info exists ::env(ECO_RESIZE)] && !$::env(ECO_RESIZE)} { set hold_ends {} }
+foreach pin_name $hold_ends {
+    for {set count 0} {$count < 3} {incr count} {
+        set pin [get_pins $pin_name]
+        if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $setup_guard} break
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver eq ""} break
+        set location [[sta::sta_to_db_inst [$driver instance]] getLocation]
+        insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $pin] \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name hold_eco -net_name hold_eco
+        set buffer [[lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0] instance]
+        dict set hold_buffers [get_full_name $buffer] $hold_buffer_cell
+    }
+    puts [format "Hold buffers at %s: %d, hold slack %.1f ps" $pin_name $count \
+        [get_property [get_pins $pin_name] slack_min]]
+}
+puts [format "Hold buffers: %d, hold WNS %.1f ps at SS, %.1f ps at FF" [dict size $hold_buffers] \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow min]] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+
 # Setup by a larger driver
 # A failing path whose cells are all SLVT can gain only by size. Buffers and inverters on the
 # paths within the margin grow one size at a time, and a change stays only when it lowers the
@@ -268,7 +307,7 @@ foreach item [slew_drivers] {
     dict set grown $name $larger
 }
 puts "Slew resize: [dict size $grown] drivers one size up"
-set grown [dict merge $setup_grown $grown]
+set grown [dict merge $setup_grown $grown $hold_buffers]
 # ECO_RESIZE=0 leaves the step out, and those pins go to sign-off as they are.
 if {[info exists ::env(ECO_RESIZE)] && !$::env(ECO_RESIZE)} {
     puts "WARNING: setup and slew resize left out (ECO_RESIZE=0): [dict keys $grown]"

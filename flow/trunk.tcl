@@ -503,7 +503,6 @@ proc trunk_release {} {
         set encoder [odb::dbWireEncoder]
         $encoder begin $wire
         set junctions [dict create]
-        set landings [dict create]
         if {$kind eq "spine"} {
             $encoder newPath [trunk_layer M7] ROUTED
             foreach y6 [lsort -integer -unique [lmap branch $branches { lindex $branch 2 6 }]] {
@@ -523,23 +522,41 @@ proc trunk_release {} {
                 }
             }
         }
+        # A spine's branches on one track share its via, and those on one side of the spine share
+        # one M6 run, which joins each branch at its column. Overlapping runs from the one via made
+        # the extractor's tree leave a branch of clknet_5_8_0_clk open in R26 (LVS saw it joined).
+        set columns [dict create]
+        if {$kind eq "spine"} {
+            foreach y6 [lsort -integer -unique [lmap branch $branches { lindex $branch 2 6 }]] {
+                $encoder newPath [dict get $junctions $y6] ROUTED
+                set landing [$encoder addTechVia [trunk_via VIA67]]
+                dict set columns $y6,$coordinate $landing
+                set track [lmap branch $branches { if {[lindex $branch 2 6] != $y6} continue; lindex $branch 2 5 }]
+                set west [lsort -integer -decreasing -unique [lmap x $track { if {$x >= $coordinate} continue; set x }]]
+                set east [lsort -integer -increasing -unique [lmap x $track { if {$x <= $coordinate} continue; set x }]]
+                foreach side [list $west $east] {
+                    if {![llength $side]} continue
+                    $encoder newPath $landing ROUTED
+                    trunk_patch $encoder [trunk_branch_box [lindex $side end] $y6 $coordinate] $coordinate $y6
+                    foreach x5 $side {
+                        dict set columns $y6,$x5 [$encoder addPoint $x5 $y6]
+                        foreach branch $branches {
+                            lassign $branch pin_kind name stack
+                            if {$pin_kind eq "bterm" && [lindex $stack 6] == $y6 && [lindex $stack 5] == $x5} {
+                                $encoder addBTerm [$block findBTerm $name]
+                            }
+                        }
+                    }
+                }
+            }
+        }
         foreach branch $branches {
             lassign $branch pin_kind name stack
             lassign $stack pin_layer xv yv x3 y4 x5 y6
             if {$kind eq "spine"} {
-                # One via where branches meet the spine on the same track
-                if {[dict exists $landings $y6]} {
-                    $encoder newPath [dict get $landings $y6] ROUTED
-                } else {
-                    $encoder newPath [dict get $junctions $y6] ROUTED
-                    dict set landings $y6 [$encoder addTechVia [trunk_via VIA67]]
-                }
-                trunk_patch $encoder [trunk_branch_box $x5 $y6 $coordinate] $coordinate $y6
-                if {$x5 != $coordinate} { $encoder addPoint $x5 $y6 }
-                if {$pin_kind eq "bterm"} {
-                    $encoder addBTerm [$block findBTerm $name]
-                    continue
-                }
+                if {$pin_kind eq "bterm"} continue
+                $encoder newPath [dict get $columns $y6,$x5] ROUTED
+                if {$x5 == $coordinate} { trunk_patch $encoder [trunk_branch_box $x5 $y6 $coordinate] $coordinate $y6 }
             } else {
                 if {$pin_kind eq "bterm"} continue
                 $encoder newPath [dict get $junctions $x5] ROUTED

@@ -31,6 +31,7 @@ package btb_pkg;
   // setting selected by the branch type field of an enable packet
   localparam logic [1:0] SETTING_BTB = 2'd0;
   localparam logic [1:0] SETTING_L2_LOOKUP = 2'd1;
+  localparam logic [1:0] SETTING_HIT_QUEUE = 2'd2;
 
   localparam logic [1:0] TYPE_CONDITIONAL = 2'd0;
 

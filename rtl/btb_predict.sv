@@ -84,6 +84,8 @@ module btb_predict
   logic kept_valid_q;
   logic [PAIR_WIDTH-1:0] kept_pair_q;
   logic [1:0] read_flag_q;
+  logic [1:0][OFFSET_WIDTH-1:0] served_offset_q;
+  logic odd_waits_q;
 
   logic [1:0] way_hit;
   logic [1:0] way_taken;
@@ -319,11 +321,21 @@ module btb_predict
   assign flight_valid = flight_valid_q;
 
   // L2 lookup per pair of blocks
+  //
+  // Each bank read serves one prediction: that of fetch_addr_q for the bank of its own block, or the
+  // next prediction for the odd bank read from the even block, whose read waits for it. A bank whose
+  // read flag is set is read again when fetch reaches its block at a lower entry offset than its read
+  // served, and its flag is cleared when the prediction that its waiting read was tied to goes
+  // elsewhere, since the decision serves only the prediction with the read's sequence number.
   logic lookup_allowed;
   logic new_pair;
   logic [1:0] serves;
   logic [1:0] serves_fetch_block;
   logic [1:0] read_again;
+  logic [1:0] read_lower;
+  logic resolve;
+  logic odd_on_path;
+  logic [1:0] flag_next;
 
   assign lookup_pair = fetch_addr_q[ADDR_WIDTH-1:OFFSET_WIDTH+1];
   assign lookup_even = ~fetch_addr_q[OFFSET_WIDTH];
@@ -342,7 +354,16 @@ module btb_predict
     assign read_again[k] = serves_fetch_block[k] & decision_live[k] & (decision_seq[k] == next_seq_q) & (decision_pair == lookup_pair);
   end
 
-  assign lookup_banks = {2{lookup_allowed}} & serves & ({2{new_pair}} | ~read_flag_q | read_again);
+  // A read served its entry offset and the branches after it, so a lower entry offset is read again.
+  assign read_lower[0] = serves_fetch_block[0] & (fetch_offset < served_offset_q[0]);
+  assign read_lower[1] = serves_fetch_block[1] & ~odd_waits_q & (fetch_offset < served_offset_q[1]);
+
+  assign lookup_banks = {2{lookup_allowed}} & serves & ({2{new_pair}} | ~read_flag_q | read_again | read_lower);
+
+  // The next prediction after an odd read from the even block settles it: in the odd block of the
+  // kept pair the read served that prediction's entry offset, elsewhere it serves no later visit.
+  assign resolve = predict & odd_waits_q & ~bank_read[1];
+  assign odd_on_path = ~new_pair & ~lookup_even;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -365,7 +386,34 @@ module btb_predict
 
   always_ff @(posedge pair_clk) begin
     kept_pair_q <= lookup_pair;
-    read_flag_q <= new_pair ? bank_read : read_flag_q | bank_read;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_flag
+    assign flag_next[k] = ((|bank_read) ? (new_pair ? bank_read[k] : read_flag_q[k] | bank_read[k]) : read_flag_q[k])
+                        & ~(1'(k) & resolve & ~odd_on_path);
+  end
+
+  // Neither the flags nor the offsets need a reset: no pair is kept until a read sets them.
+  always_ff @(posedge clk) begin
+    read_flag_q <= flag_next;
+    if (bank_read[0]) begin
+      served_offset_q[0] <= fetch_offset;
+    end
+    if (bank_read[1]) begin
+      served_offset_q[1] <= serves_fetch_block[1] ? fetch_offset : '0;
+    end else if (resolve & odd_on_path) begin
+      served_offset_q[1] <= fetch_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd_waits_q <= 1'b0;
+    end else if (bank_read[1]) begin
+      odd_waits_q <= serves_fetch_block[0];
+    end else if (resolve) begin
+      odd_waits_q <= 1'b0;
+    end
   end
 
 endmodule

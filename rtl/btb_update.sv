@@ -3,8 +3,8 @@
 // Packets from completion enter a two-entry input buffer and are processed in order, one per cycle,
 // from the cycle after their acceptance. A branch packet writes the L1 through the write port and the
 // L2 at the way named by its meta, its allocation or the pseudo-LRU victim, and waits while the lookup
-// reads its bank, for eight cycles at most. The unit also keeps the BTB and L2 lookup enables, runs the
-// invalidate sweep, and writes a noted invalidation when it holds no packet.
+// reads its bank, for eight cycles at most. The unit also keeps the BTB, L2 lookup and hit queue enables,
+// runs the invalidate sweep, and writes a noted invalidation when it holds no packet.
 module btb_update
   import btb_pkg::*;
 #(
@@ -27,6 +27,7 @@ module btb_update
   // configuration
   output logic                        enable,
   output logic                        l2_enable,
+  output logic                        hit_queue_enable,
   output logic                        clear,
   output logic                        drop_all,
   output logic                        sweep_active,
@@ -122,6 +123,9 @@ module btb_update
   logic l2_resume;
   logic enable_q;
   logic l2_enable_q;
+  logic sets_queue_enable;
+  logic queue_enable_load;
+  logic queue_enable_q;
   logic sweep_active_q;
   logic [L2_ADDRESS_WIDTH-1:0] sweep_address_q;
   logic sweep_next;
@@ -298,11 +302,12 @@ module btb_update
   end
 
   // configuration
-  // The branch type field selects the setting of an enable packet; selectors 2 and 3 change nothing.
+  // The branch type field selects the setting of an enable packet; selector 3 changes nothing.
   // Turning L2 lookups back on also invalidates everything, since updates made while they were off
   // can leave copies of one branch in several ways of a set.
   assign sets_enable = is_enable & (head.branch_type == SETTING_BTB);
   assign sets_l2_enable = is_enable & (head.branch_type == SETTING_L2_LOOKUP);
+  assign sets_queue_enable = is_enable & (head.branch_type == SETTING_HIT_QUEUE);
   assign l2_resume = sets_l2_enable & head.taken;
   assign clear = process_head & (is_invalidate | l2_resume);
   assign drop_all = process_head & (is_enable | is_invalidate);
@@ -323,8 +328,20 @@ module btb_update
     end
   end
 
+  // hit queue enable
+  // This register was added in metal on a spare flip-flop, whose clock gate takes the load enable
+  // and whose data input takes reset or the packet's outcome, so it is written in that form.
+  assign queue_enable_load = ~rst_n | (process_head & sets_queue_enable);
+
+  always_ff @(posedge clk) begin
+    if (queue_enable_load) begin
+      queue_enable_q <= ~rst_n | head.taken;
+    end
+  end
+
   assign enable = enable_q;
   assign l2_enable = l2_enable_q;
+  assign hit_queue_enable = queue_enable_q;
 
   // invalidate sweep, also after reset
   always_ff @(posedge clk) begin

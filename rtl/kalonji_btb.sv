@@ -72,6 +72,7 @@ module kalonji_btb
   // configuration and update
   logic enable;
   logic l2_enable;
+  logic hit_queue_enable;
   logic queue_enable;
   logic clear;
   logic drop_all;
@@ -218,8 +219,8 @@ module kalonji_btb
     .refill_body       (refill_body)
   );
 
-  // The queue matches only while L2 lookups are on.
-  assign queue_enable = enable & l2_enable;
+  // The queue matches only while L2 lookups and the queue itself are on.
+  assign queue_enable = enable & l2_enable & hit_queue_enable;
 
   btb_hit_queue u_queue (
     .clk               (clk),
@@ -257,6 +258,7 @@ module kalonji_btb
     .upd_meta           (upd_meta),
     .enable             (enable),
     .l2_enable          (l2_enable),
+    .hit_queue_enable   (hit_queue_enable),
     .clear              (clear),
     .drop_all           (drop_all),
     .sweep_active       (sweep_active),

@@ -469,7 +469,7 @@ estimate. Each run has a short record beside this page.
      - 13,485
      - 46,799
    * - R25 release 2.2 ECO on R24's database: 10 spares of ``spare_3_4``, 19 nets routed again on M1 to M5, no cell added, moved or resized; SIGNOFF OPEN of ``kalonji_btb_850_queue_enable`` and ``kalonji_btb_queue_enable`` (routing and DRC: corner spacing against held wires), every own check passes (``runs/r25_eco_queue_enable.rst``)
-     - the commit that adds this row
+     - 4c4c42d
      - sign-off run
      - +1.8 (+54.0 at 800 MHz)
      - 0
@@ -478,6 +478,36 @@ estimate. Each run has a short record beside this page.
      - 9 corner spacing
      - 13,485
      - 46,799
+   * - R26a release 2.3, first pass from an empty build folder: one scan link 1.3 ps short of hold at FF in shift (``runs/r26_release_2_3.rst``)
+     - 9513240 with the mended RTL
+     - sign-off slack
+     - +5.8
+     - 0
+     - -1.3 (shift at FF)
+     - 0
+     - 0
+     - 13,569
+     - 
+   * - R26c hold buffers in the ECO stage, whole-die route after ``DRT-1231``: parasitics open on one clock trunk branch (``runs/r26_release_2_3.rst``)
+     - 9513240 with the mended RTL and ECO change
+     - sign-off run
+     - +2.5 (flow)
+     - 0
+     - +5.9 (flow, FF)
+     - 0
+     - 0
+     - 13,569
+     - 
+   * - R26 release 2.3: trunk branches on shared M6 runs, setup swaps again in the finish stage; SIGNOFF PASS of ``kalonji_btb_850`` and ``kalonji_btb`` with the lock group and every own check, in the working checkout (``runs/r26_release_2_3.rst``)
+     - the commit that adds this row
+     - sign-off run
+     - +5.5 (+79.5 at 800 MHz)
+     - 0
+     - +8.1 (shift at FF), +10.9 (func)
+     - 0
+     - 0
+     - 13,569
+     - 47,576
 
 Area is the placed cell area with the SRAMs (5,618 um2 of it). Cells count standard cells
 without taps. Hold at placement is with ideal clocks; from the tree on it is at FF with

@@ -88,6 +88,7 @@ module btb_model #(
   // State
   logic        enable;
   logic        l2_enable;
+  logic        queue_enable;
   logic        running;
   logic [47:1] fetch_addr_q;
   logic [3:0]  next_seq;
@@ -102,6 +103,8 @@ module btb_model #(
   logic        kept_pair_valid;
   logic [41:0] kept_pair;
   logic        read_flag [2];
+  logic [3:0]  served_offset [2];
+  logic        odd_waits;
 
   entry_t      l1 [SETS][2];
   logic        l1_lru [SETS];
@@ -160,6 +163,9 @@ module btb_model #(
   int count_far;
   int count_flag_read;
   int count_reread;
+  int count_read_lower;
+  int count_wait_served;
+  int count_wait_cleared;
   int count_other_taken;
   int count_other_not_taken;
   int count_record_match [RECORD_ENTRIES];
@@ -177,6 +183,15 @@ module btb_model #(
   int count_l2_resume = 0;
   int count_queue_held = 0;
   logic last_processed_waited = 1'b0;
+
+  // Hit queue enable: fetches of a queued block while it is 0, and enable packets processed with
+  // entries in the queue, in the cycle of a prediction whose block the queue holds, or in the first
+  // cycle after a sweep
+  int count_queue_masked = 0;
+  int count_enable_queued [4][2] = '{default: '{default: 0}};
+  int count_enable_meets_queue [4][2] = '{default: '{default: 0}};
+  int count_enable_after_sweep [4][2] = '{default: '{default: 0}};
+  logic last_sweeping = 1'b0;
 
   // Pairs of queue slots seen as oldest and next oldest when an insert takes the oldest
   bit          oldest_pair_seen [QUEUE_ENTRIES][QUEUE_ENTRIES] = '{default: '{default: 1'b0}};
@@ -247,6 +262,7 @@ module btb_model #(
   task automatic reset_state();
     enable = 1'b1;
     l2_enable = 1'b1;
+    queue_enable = 1'b1;
     running = 1'b0;
     fetch_addr_q = '0;
     next_seq = '0;
@@ -260,6 +276,9 @@ module btb_model #(
     kept_pair = '0;
     read_flag[0] = 1'b0;
     read_flag[1] = 1'b0;
+    served_offset[0] = '0;
+    served_offset[1] = '0;
+    odd_waits = 1'b0;
     for (int s = 0; s < SETS; s++) begin
       l1[s][0] = '0;
       l1[s][1] = '0;
@@ -344,6 +363,14 @@ module btb_model #(
     return copies;
   endfunction
 
+  // The queue holds an entry of the block, for the bench
+  function automatic bit queue_holds(input logic [42:0] block);
+    for (int q = 0; q < QUEUE_ENTRIES; q++)
+      if (queue[q].valid && queue[q].block == block)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // A read in the given pipeline step whose word hit with a branch predicted taken, for the bench
   function automatic bit taken_hit_in_step(input int k);
     for (int b = 0; b < 2; b++)
@@ -381,6 +408,7 @@ module btb_model #(
     logic        new_pair;
     logic        serves [2];
     logic        read_bank [2];
+    logic        odd_resolves;
     logic [42:0] read_block [2];
     logic [3:0]  read_seq [2];
 
@@ -395,6 +423,7 @@ module btb_model #(
     logic        do_enable;
     logic        selects_btb_enable;
     logic        selects_l2_enable;
+    logic        selects_queue_enable;
     logic        do_clear;
     logic        do_invalidate;
     logic        do_preload;
@@ -421,6 +450,7 @@ module btb_model #(
     logic        lru_touch_value;
     logic        move;
     int          move_index;
+    logic        queue_found;
     entry_t      move_entry;
 
     logic        l2_write;
@@ -452,16 +482,24 @@ module btb_model #(
     read_block[1] = fetch_block | 43'd1;
     read_seq[0] = next_seq;
     read_seq[1] = fetch_block[0] ? next_seq : next_seq + 4'd1;
-    // A block predicted in the decision cycle of its own read was judged off the path, so its bank is read again.
+    // A block predicted in the decision cycle of its own read was judged off the path, so its bank is
+    // read again. A read served only its entry offset and the branches after it, so a lower entry
+    // offset is read again, but not while the odd bank's read still waits for its prediction.
     for (int b = 0; b < 2; b++) begin
+      logic own;
       logic reread;
-      reread = fetch_block[0] == b[0] && pipe[2][b].valid && !pipe_stale[2] && pipe[2][b].block == fetch_block
+      logic lower;
+      own = fetch_block[0] == b[0];
+      reread = own && pipe[2][b].valid && !pipe_stale[2] && pipe[2][b].block == fetch_block
                && pipe[2][b].seq == next_seq;
-      read_bank[b] = issue && serves[b] && (new_pair || !read_flag[b] || reread);
+      lower = own && !(b == 1 && odd_waits) && entry_offset < served_offset[b];
+      read_bank[b] = issue && serves[b] && (new_pair || !read_flag[b] || reread || lower);
       if (read_bank[b] && !new_pair && !read_flag[b])
         count_flag_read++;
-      if (read_bank[b] && !new_pair && read_flag[b])
+      if (read_bank[b] && !new_pair && read_flag[b] && reread)
         count_reread++;
+      if (read_bank[b] && !new_pair && read_flag[b] && lower && !reread)
+        count_read_lower++;
     end
 
     // Update head and bank conflict
@@ -484,10 +522,11 @@ module btb_model #(
     do_preload = process && head.op == 2'd3;
     holds_port = do_branch || do_preload;
 
-    // The branch type field of an enable packet selects the setting; selectors 2 and 3 select none.
+    // The branch type field of an enable packet selects the setting; selector 3 selects none.
     // Turning L2 lookups on also does everything that invalidate-all does.
     selects_btb_enable = do_enable && head.btype == 2'd0;
     selects_l2_enable = do_enable && head.btype == 2'd1;
+    selects_queue_enable = do_enable && head.btype == 2'd2;
     do_clear = do_invalidate || (selects_l2_enable && head.taken);
     if (do_enable) begin
       count_enable[head.btype][head.taken]++;
@@ -497,6 +536,13 @@ module btb_model #(
         count_enable_after_wait[head.btype][head.taken]++;
       if (taken_hit_in_step(0) || taken_hit_in_step(1))
         count_enable_drop_hit[head.btype][head.taken]++;
+      for (int q = 0; q < QUEUE_ENTRIES; q++)
+        if (queue[q].valid) begin
+          count_enable_queued[head.btype][head.taken]++;
+          break;
+        end
+      if (last_sweeping)
+        count_enable_after_sweep[head.btype][head.taken]++;
     end
 
     // Noted invalidation
@@ -583,6 +629,7 @@ module btb_model #(
     move = 1'b0;
     move_index = 0;
     move_entry = '0;
+    queue_found = 1'b0;
     if (!redirect_q && !override && loop_open) begin
       entry_t found;
       logic   l1_only;
@@ -605,7 +652,7 @@ module btb_model #(
           count_l1_hit++;
           if (refilled_valid && refilled_block == fetch_block)
             count_self_hit++;
-        end else if (l2_enable) begin
+        end else if (l2_enable && queue_enable) begin
           for (int q = 0; q < QUEUE_ENTRIES; q++) begin
             if (queue[q].valid && queue[q].block == fetch_block && queue[q].offset >= entry_offset) begin
               found = queue[q];
@@ -617,12 +664,19 @@ module btb_model #(
           if (move) begin
             move_entry = found;
             count_queue_hit++;
+            queue_found = 1'b1;
           end
         end else begin
-          // Queue matches stop while L2 lookups are off; the entry stays
-          for (int q = 0; q < QUEUE_ENTRIES; q++)
-            if (queue[q].valid && queue[q].block == fetch_block && queue[q].offset >= entry_offset)
-              count_queue_held++;
+          // Queue matches stop while L2 lookups are off or the hit queue enable is 0; the entry stays
+          for (int q = 0; q < QUEUE_ENTRIES; q++) begin
+            if (queue[q].valid && queue[q].block == fetch_block && queue[q].offset >= entry_offset) begin
+              queue_found = 1'b1;
+              if (!l2_enable)
+                count_queue_held++;
+              if (!queue_enable)
+                count_queue_masked++;
+            end
+          end
         end
       end
       predict_packet.seq = next_seq;
@@ -642,6 +696,8 @@ module btb_model #(
       predict_record = '{seq: next_seq, block: fetch_block, offset: entry_offset,
                          next: predict_packet.target, l1_only: l1_only};
     end
+    if (do_enable && queue_found)
+      count_enable_meets_queue[head.btype][head.taken]++;
 
     // Update packet
     l2_write = 1'b0;
@@ -890,11 +946,34 @@ module btb_model #(
     if (redirect_q || override)
       for (int k = 0; k < 3; k++)
         pipe_stale[k] = 1'b1;
+
+    // Kept pair, read flags and served offsets
+    // An odd read from the even block waits for the loop's next prediction. Made in the odd block of
+    // the kept pair, that prediction gives the read its entry offset; made anywhere else, it clears
+    // the odd flag so that the odd block is read on its next visit.
+    odd_resolves = predict && odd_waits && !read_bank[1];
     if (read_bank[0] || read_bank[1]) begin
       for (int b = 0; b < 2; b++)
         read_flag[b] = read_bank[b] || (!new_pair && read_flag[b]);
       kept_pair_valid = 1'b1;
       kept_pair = fetch_pair;
+    end
+    if (read_bank[0])
+      served_offset[0] = entry_offset;
+    if (read_bank[1]) begin
+      odd_waits = !fetch_block[0];
+      if (fetch_block[0])
+        served_offset[1] = entry_offset;
+    end
+    if (odd_resolves) begin
+      odd_waits = 1'b0;
+      if (!new_pair && fetch_block[0]) begin
+        served_offset[1] = entry_offset;
+        count_wait_served++;
+      end else begin
+        read_flag[1] = 1'b0;
+        count_wait_cleared++;
+      end
     end
 
     // Output buffer
@@ -948,6 +1027,8 @@ module btb_model #(
       enable = head.taken;
     if (selects_l2_enable)
       l2_enable = head.taken;
+    if (selects_queue_enable)
+      queue_enable = head.taken;
     if (do_enable)
       kept_pair_valid = 1'b0;
     if (do_clear && !do_invalidate)
@@ -989,6 +1070,7 @@ module btb_model #(
                                 target: upd_target, meta: upd_meta};
       upd_count++;
     end
+    last_sweeping = sweeping;
     if (do_clear)
       sweep_left = SWEEP_CYCLES;
     else if (sweeping)

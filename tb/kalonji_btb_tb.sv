@@ -116,6 +116,8 @@ module kalonji_btb_tb;
   // Settings that the branch type field of an enable packet selects
   localparam int SETTING_BTB = 0;
   localparam int SETTING_L2_LOOKUP = 1;
+  localparam int SETTING_HIT_QUEUE = 2;
+  localparam int SETTING_NONE = 3;
 
   localparam int MAX_BRANCHES = 128;
   localparam int MAX_ENTRIES = 96;
@@ -765,10 +767,15 @@ module kalonji_btb_tb;
              model.count_drop_update, model.count_drop_enable, model.count_redirect_meets_hit,
              model.count_offset_guard, model.count_l1_only_guard, model.count_same_target,
              model.count_self_hit, model.count_sweep_start, model.count_far);
-    $display("model: reads on a clear flag %0d, reads again %0d, updates of another branch taken %0d, not taken %0d",
-             model.count_flag_read, model.count_reread, model.count_other_taken, model.count_other_not_taken);
+    $display("model: reads on a clear flag %0d, reads again %0d, at a lower entry offset %0d, updates of another branch taken %0d, not taken %0d",
+             model.count_flag_read, model.count_reread, model.count_read_lower, model.count_other_taken,
+             model.count_other_not_taken);
+    $display("model: odd reads from the even block that served their prediction %0d, went elsewhere %0d",
+             model.count_wait_served, model.count_wait_cleared);
     $display("model: on-path hits on the newest prediction %0d, the one before %0d, the oldest %0d",
              model.count_record_match[0], model.count_record_match[1], model.count_record_match[2]);
+    $display("model: fetches of a queued block while L2 lookups are off %0d, while the hit queue enable is 0 %0d",
+             model.count_queue_held, model.count_queue_masked);
     $display("bench: cycles %0d, transfers %0d, overrides %0d, mispredicts %0d, redirects %0d, updates %0d (dropped %0d), resets %0d",
              cycle, transfers, overrides_seen, mispredicts, redirects_sent, updates_sent, updates_dropped,
              resets_applied);
@@ -1457,6 +1464,121 @@ module kalonji_btb_tb;
     scenario = "";
   endtask
 
+  // A taken jump that only the L2 holds, in the way that its replacement picks
+  task automatic train_l2_jump(input logic [42:0] block, input int halfword, input logic [47:0] target);
+    push_packet('{op: 2'd0, addr: va(block_address(block, halfword)), taken: 1'b1, btype: 2'd1,
+                  target: va(target), meta: 9'd0});
+    evict_block(block, 0);
+  endtask
+
+  // In the last window, fetch took a prediction for the address with sequence number seq (an L1
+  // miss where l1_miss is set), and an override with the L2 jump replaced it within five cycles. A
+  // failed check returns at once, since $finish lets the rest of the time step run.
+  task automatic expect_override(input logic [47:0] address, input logic [3:0] seq, input bit l1_miss,
+                                 input logic [3:0] offset, input logic [47:0] target);
+    int prediction;
+    int replacement;
+    int delay;
+    prediction = find_transfer(va(address), 1'b0, redirect_cycle + 1);
+    replacement = find_transfer(va(address), 1'b1, redirect_cycle + 1);
+    if (prediction < 0 || (l1_miss && samples[prediction].taken) || samples[prediction].seq != seq) begin
+      fail($sformatf("no %s 0x%0h with sequence %0d", l1_miss ? "L1 miss of" : "prediction for", address, seq));
+      return;
+    end
+    delay = replacement < 0 ? 0 : int'(samples[replacement].cycle) - int'(samples[prediction].cycle) + 1;
+    if (replacement < 0 || delay > 5) begin
+      fail($sformatf("no override of 0x%0h within five cycles of its prediction (%s)", address,
+                     replacement < 0 ? "none in the window" : $sformatf("after %0d cycles", delay)));
+      return;
+    end
+    if (samples[replacement].seq != seq || !samples[replacement].taken || samples[replacement].offset != offset
+        || samples[replacement].target != va(target)) begin
+      fail($sformatf("override of 0x%0h with sequence %0d, taken %0d, offset %0d, target 0x%0h; expected sequence %0d, offset %0d, target 0x%0h",
+                     address, samples[replacement].seq, samples[replacement].taken, samples[replacement].offset,
+                     {samples[replacement].target, 1'b0}, seq, offset, target));
+      return;
+    end
+    if (delay > override_delay_worst)
+      override_delay_worst = delay;
+    $display("%s: override %0d cycles after the prediction", scenario, delay);
+  endtask
+
+  // Blocks that the loop reaches again inside their pair. In the first case the loop enters the
+  // even block at halfword 8, leaves through the odd block and comes back at halfword 0, in front of
+  // the jump at halfword 4 that the first read could not serve. In the second the even block jumps
+  // inside itself, so the odd read that waited for the next prediction saw it go elsewhere, and the
+  // odd block is read when fetch reaches it. In the third the odd read's prediction enters the odd
+  // block at halfword 8, and fetch comes back to halfword 0 through the even block.
+  task automatic pair_revisits(input logic [42:0] base);
+    logic [42:0] lower_block;
+    logic [42:0] inner_block;
+    logic [42:0] odd_lower_block;
+    logic [47:0] lower_target;
+    logic [47:0] inner_target;
+    logic [47:0] odd_lower_target;
+    int          first;
+    int          prior;
+    lower_block = base + 43'h40;
+    inner_block = base + 43'h62;
+    odd_lower_block = base + 43'h84;
+    lower_target = block_address(lower_block ^ 43'h4000, 0);
+    inner_target = block_address(inner_block ^ 43'h4000, 0);
+    odd_lower_target = block_address(odd_lower_block ^ 43'h4000, 0);
+    idle_restart();
+    scenario = "even block revisited at a lower halfword";
+    ready_percent = 0;
+    train_l2_jump(lower_block, 4, lower_target);
+    push_config(OP_PRELOAD, block_address(lower_block + 43'd1, 15), 1'b1, 1, block_address(lower_block, 0));
+    settle();
+    prior = model.count_read_lower;
+    fetch_window(block_address(lower_block, 8), 14);
+    first = find_transfer(va(block_address(lower_block, 8)), 1'b0, redirect_cycle + 1);
+    if (first < 0) begin
+      fail("no prediction for the entry at halfword 8");
+      return;
+    end
+    expect_override(block_address(lower_block, 0), samples[first].seq + 4'd2, 1'b1, 4'd4, lower_target);
+    if (model.count_read_lower == prior)
+      fail("the model read no bank again at a lower entry offset");
+
+    scenario = "odd block after a jump inside the even block";
+    train_l2_jump(inner_block + 43'd1, 6, inner_target);
+    push_config(OP_PRELOAD, block_address(inner_block, 5), 1'b1, 1, block_address(inner_block, 8));
+    settle();
+    prior = model.count_wait_cleared;
+    fetch_window(block_address(inner_block, 0), 14);
+    first = find_transfer(va(block_address(inner_block, 0)), 1'b0, redirect_cycle + 1);
+    if (first < 0 || !samples[first].taken || samples[first].target != va(block_address(inner_block, 8))) begin
+      fail("the even block's jump to its own halfword 8 did not hit in the L1");
+      return;
+    end
+    expect_override(block_address(inner_block + 43'd1, 0), samples[first].seq + 4'd2, 1'b1, 4'd6, inner_target);
+    if (model.count_wait_cleared == prior)
+      fail("the model kept the odd read flag after its prediction went elsewhere");
+
+    // The odd block's L1 entry is the trained jump at halfword 10, and its L2 word, in the same way,
+    // is then rewritten with the jump at halfword 4, so that only the L2 holds that one.
+    scenario = "odd block revisited at a lower halfword";
+    push_packet('{op: 2'd0, addr: va(block_address(odd_lower_block + 43'd1, 10)), taken: 1'b1, btype: 2'd1,
+                  target: va(block_address(odd_lower_block, 4)), meta: {1'b1, 2'd0, 2'd1, 4'd10}});
+    push_packet('{op: 2'd0, addr: va(block_address(odd_lower_block + 43'd1, 4)), taken: 1'b0, btype: 2'd1,
+                  target: va(odd_lower_target), meta: {1'b1, 2'd0, 2'd3, 4'd4}});
+    push_config(OP_PRELOAD, block_address(odd_lower_block, 2), 1'b1, 1, block_address(odd_lower_block + 43'd1, 8));
+    settle();
+    prior = model.count_read_lower;
+    fetch_window(block_address(odd_lower_block, 0), 16);
+    first = find_transfer(va(block_address(odd_lower_block, 0)), 1'b0, redirect_cycle + 1);
+    if (first < 0 || !samples[first].taken || samples[first].target != va(block_address(odd_lower_block + 43'd1, 8))) begin
+      fail("the even block's jump to halfword 8 of the odd block did not hit in the L1");
+      return;
+    end
+    expect_override(block_address(odd_lower_block + 43'd1, 0), samples[first].seq + 4'd3, 1'b0, 4'd4,
+                    odd_lower_target);
+    if (model.count_read_lower == prior)
+      fail("the model read no bank again at a lower entry offset");
+    scenario = "";
+  endtask
+
   // L2 lookup enable (release 1.2)
 
   localparam int BESIDE_IN_FLIGHT = 0;
@@ -1671,7 +1793,8 @@ module kalonji_btb_tb;
                      {watched, 5'b0}, {override_watch_target, 1'b0}, {watched_target, 1'b0}, duplicates,
                      model.count_note - notes_before));
     $display("worst override delay after L2 lookups were turned on again %0d cycles", override_delay_worst);
-    $display("FIGURE l2_redirect_cycles %0d", override_delay_worst);
+    if (errors == 0)
+      $display("FIGURE l2_redirect_cycles %0d", override_delay_worst);
     check_override_delay = 1'b0;
 
     redirect_to(block_address(l1_ring, 0));
@@ -1849,6 +1972,273 @@ module kalonji_btb_tb;
     l2_windows_run = 1'b0;
   end
 
+  // Hit queue enable (release 2.2)
+
+  // A jump at halfword 6 of the block, written into one L2 way by a not-taken update that carries
+  // its own meta. Such an update leaves the L1 alone, so only the L2 and then the queue hold it.
+  function automatic logic [47:0] queued_target(input logic [42:0] block);
+    return block_address(block + 43'h3000, 0);
+  endfunction
+
+  task automatic write_l2_word(input logic [42:0] block, input int way);
+    push_packet('{op: 2'd0, addr: va(block_address(block, 6)), taken: 1'b0, btype: 2'd1,
+                  target: va(queued_target(block)), meta: {1'b1, 2'(way), 2'd3, 4'd6}});
+  endtask
+
+  // Groups of blocks in L2 sets of their own; block i of a group has its word in way i % 4
+  function automatic logic [42:0] group_block(input logic [42:0] base, input int group, input int i);
+    return base + 43'h400 + 43'(520 * group + 34 * i);
+  endfunction
+
+  task automatic fill_queue(input logic [42:0] base, input int group, input int count);
+    ready_percent = 0;
+    for (int i = 0; i < count; i++)
+      write_l2_word(group_block(base, group, i), i % 4);
+    settle();
+    for (int i = 0; i < count; i++)
+      stale_lookup(group_block(base, group, i));
+    stale_lookup(base + 43'h80);
+    wait_cycles(8);
+    for (int i = 0; i < count; i++)
+      if (!model.queue_holds(group_block(base, group, i)))
+        fail($sformatf("block 0x%0h not in the queue after a stale lookup", {group_block(base, group, i), 5'b0}));
+  endtask
+
+  // Fetch of a queued block: a queue match is a taken prediction from its entry that stands, and a
+  // masked match is a miss that the block's L2 word overrides
+  task automatic check_queue_match(input logic [42:0] base, input int group, input int i, input bit match,
+                                   input string when);
+    logic [42:0] block;
+    logic [8:0]  meta;
+    logic [47:1] target;
+    int          prediction;
+    int          replacement;
+    block = group_block(base, group, i);
+    meta = {1'b1, 2'(i % 4), 2'd2, 4'd6};
+    target = va(queued_target(block));
+    prediction = find_transfer(va(block_address(block, 0)), 1'b0, redirect_cycle + 1);
+    replacement = find_transfer(va(block_address(block, 0)), 1'b1, redirect_cycle + 1);
+    if (prediction < 0)
+      fail($sformatf("no prediction for block 0x%0h %s", {block, 5'b0}, when));
+    if (match) begin
+      if (!samples[prediction].taken || samples[prediction].target != target || samples[prediction].meta != meta
+          || replacement >= 0)
+        fail($sformatf("block 0x%0h not predicted from its queue entry %s (taken %0d, meta 0x%0h, override %0d)",
+                       {block, 5'b0}, when, samples[prediction].taken, samples[prediction].meta, replacement >= 0));
+    end else begin
+      if (samples[prediction].taken || samples[prediction].meta != 9'd0)
+        fail($sformatf("block 0x%0h predicted from its queue entry %s", {block, 5'b0}, when));
+      if (replacement < 0 || samples[replacement].target != target || samples[replacement].meta != meta)
+        fail($sformatf("no L2 override of block 0x%0h %s", {block, 5'b0}, when));
+    end
+  endtask
+
+  task automatic fetch_queued(input logic [42:0] base, input int group, input int i, input bit match,
+                              input string when);
+    int queue_hits;
+    int masked;
+    if (!model.queue_holds(group_block(base, group, i)))
+      fail($sformatf("block 0x%0h left the queue before its fetch %s", {group_block(base, group, i), 5'b0}, when));
+    queue_hits = model.count_queue_hit;
+    masked = model.count_queue_masked;
+    fetch_window(block_address(group_block(base, group, i), 0), 12);
+    check_queue_match(base, group, i, match, when);
+    if (match ? model.count_queue_hit == queue_hits : model.count_queue_masked == masked)
+      fail($sformatf("the model saw no %s of block 0x%0h %s", match ? "queue hit" : "masked queue entry",
+                     {group_block(base, group, i), 5'b0}, when));
+  endtask
+
+  // The packet is offered in the cycle after the redirect to a queued block, so it is processed in
+  // the cycle that predicts the block, whose match takes the old value. The packet drops that
+  // block's lookup, so a masked block is not overridden either.
+  task automatic enable_meets_match(input logic [42:0] base, input int group, input int i, input bit value);
+    logic [42:0] block;
+    int          prior;
+    block = group_block(base, group, i);
+    prior = model.count_enable_meets_queue[SETTING_HIT_QUEUE][value];
+    ready_percent = 100;
+    sample_count = 0;
+    sampling = 1'b1;
+    redirect_to(block_address(block, 0));
+    push_enable(SETTING_HIT_QUEUE, value);
+    wait_cycles(12);
+    sampling = 1'b0;
+    ready_percent = 0;
+    wait_cycles(4);
+    if (model.count_enable_meets_queue[SETTING_HIT_QUEUE][value] == prior)
+      fail($sformatf("hit queue enable %0d not processed in the cycle that predicts block 0x%0h", value, {block, 5'b0}));
+    if (value)
+      check_no_table(block, "in the cycle in which the hit queue enable was set to 1");
+    else
+      check_queue_match(base, group, i, 1'b1, "in the cycle in which the hit queue enable was set to 0");
+  endtask
+
+  task automatic fetch_sequential(input logic [42:0] base, input int group, input int i, input string when);
+    fetch_window(block_address(group_block(base, group, i), 0), 12);
+    check_no_table(group_block(base, group, i), when);
+  endtask
+
+  // Directed windows of the hit queue enable, free-running
+  task automatic hit_queue_enable_windows(input logic [42:0] base);
+    logic [42:0] ring;
+    int          swept [2];
+    ring = base + 43'h105;
+    auto_start = 1'b0;
+    free_run = 1'b1;
+    storm_percent = 0;
+
+    // Match at 1, none at 0, and an entry inserted at 0 matches at 1
+    scenario = "hit queue enable 1 and 0";
+    fill_queue(base, 0, 3);
+    fetch_queued(base, 0, 0, 1'b1, "with the hit queue enable 1");
+    set_setting(SETTING_HIT_QUEUE, 1'b0);
+    fetch_queued(base, 0, 1, 1'b0, "with the hit queue enable 0");
+    fill_queue(base, 1, 2);
+    fetch_queued(base, 1, 0, 1'b0, "inserted with the hit queue enable 0");
+    set_setting(SETTING_HIT_QUEUE, 1'b1);
+    fetch_queued(base, 1, 1, 1'b1, "inserted with the hit queue enable 0, now 1");
+    fetch_queued(base, 0, 2, 1'b1, "inserted before the hit queue enable was 0");
+
+    // A packet processed in the cycle of a match, either way
+    scenario = "hit queue enable changed in the cycle of a queue match";
+    fill_queue(base, 9, 3);
+    enable_meets_match(base, 9, 0, 1'b0);
+    enable_meets_match(base, 9, 1, 1'b1);
+    fetch_queued(base, 9, 2, 1'b1, "after the hit queue enable was set to 1 in the cycle of a masked match");
+
+    // Each value with entries in the queue and a taken L2 hit in flight on the ring
+    scenario = "hit queue enable with a taken L2 hit in flight";
+    fill_queue(base, 2, 2);
+    start_loop(ring, 1'b0);
+    for (int value = 0; value < 2; value++) begin
+      int processed;
+      int dropped;
+      int queued;
+      processed = model.count_enable[SETTING_HIT_QUEUE][value];
+      dropped = model.count_enable_drop_hit[SETTING_HIT_QUEUE][value];
+      queued = model.count_enable_queued[SETTING_HIT_QUEUE][value];
+      wait_lookup_state(1'b0);
+      push_enable(SETTING_HIT_QUEUE, value[0]);
+      wait_enable(SETTING_HIT_QUEUE, value[0], processed);
+      if (model.count_enable_drop_hit[SETTING_HIT_QUEUE][value] == dropped
+          || model.count_enable_queued[SETTING_HIT_QUEUE][value] == queued)
+        fail($sformatf("hit queue enable %0d processed without a taken hit in flight or without queue entries", value));
+      fetch_queued(base, 2, value, value[0], $sformatf("after the hit queue enable was set to %0d in mid-traffic", value));
+      ready_percent = 100;
+      redirect_to(block_address(ring, 0));
+      wait_cycles(12);
+    end
+
+    // At 0 with the BTB disabled and enabled again, and at 1 likewise
+    scenario = "hit queue enable with the BTB disabled";
+    fill_queue(base, 3, 2);
+    set_setting(SETTING_BTB, 1'b0);
+    set_setting(SETTING_HIT_QUEUE, 1'b0);
+    fetch_sequential(base, 3, 0, "while the BTB is disabled");
+    set_setting(SETTING_BTB, 1'b1);
+    fetch_queued(base, 3, 0, 1'b0, "with the hit queue enable 0 after the BTB was enabled again");
+    set_setting(SETTING_BTB, 1'b0);
+    set_setting(SETTING_HIT_QUEUE, 1'b1);
+    fetch_sequential(base, 3, 1, "while the BTB is disabled");
+    set_setting(SETTING_BTB, 1'b1);
+    fetch_queued(base, 3, 1, 1'b1, "with the hit queue enable 1 after the BTB was enabled again");
+
+    // At 0 with L2 lookups off, then on again, which clears the queue but keeps the setting
+    scenario = "hit queue enable 0 with L2 lookups off and on again";
+    set_setting(SETTING_HIT_QUEUE, 1'b0);
+    fill_queue(base, 4, 1);
+    set_setting(SETTING_L2_LOOKUP, 1'b0);
+    lookups_off_from_now();
+    fetch_sequential(base, 4, 0, "with L2 lookups off and the hit queue enable 0");
+    set_setting(SETTING_L2_LOOKUP, 1'b1);
+    lookups_on_from_now();
+    wait_sweep_end();
+    fill_queue(base, 5, 2);
+    fetch_queued(base, 5, 0, 1'b0, "after L2 lookups were turned on again");
+    set_setting(SETTING_HIT_QUEUE, 1'b1);
+    fetch_queued(base, 5, 1, 1'b1, "after L2 lookups were turned on again and the hit queue enable set to 1");
+
+    // Selector 3 changes neither value
+    scenario = "enable packets of selector 3";
+    fill_queue(base, 6, 2);
+    set_setting(SETTING_NONE, 1'b0);
+    fetch_queued(base, 6, 0, 1'b1, "after selector 3 with value 0");
+    set_setting(SETTING_HIT_QUEUE, 1'b0);
+    set_setting(SETTING_NONE, 1'b1);
+    fetch_queued(base, 6, 1, 1'b0, "after selector 3 with value 1");
+
+    // Packets that wait through a sweep and are processed right after it: 0, 1 and 0 behind an
+    // invalidate-all, then 1 behind an L2 lookup enable, which sweeps again
+    scenario = "hit queue enable changed at the ends of invalidate sweeps";
+    swept[0] = model.count_enable_after_sweep[SETTING_HIT_QUEUE][0];
+    swept[1] = model.count_enable_after_sweep[SETTING_HIT_QUEUE][1];
+    push_config(OP_INVALIDATE, 0, 1'b0, 0, 0);
+    for (int k = 0; k < 3; k++)
+      push_enable(SETTING_HIT_QUEUE, k == 1);
+    settle();
+    fill_queue(base, 7, 1);
+    fetch_queued(base, 7, 0, 1'b0, "after 0, 1 and 0 behind an invalidate-all");
+    push_enable(SETTING_L2_LOOKUP, 1'b1);
+    push_enable(SETTING_HIT_QUEUE, 1'b1);
+    settle();
+    wait_sweep_end();
+    fill_queue(base, 8, 1);
+    fetch_queued(base, 8, 0, 1'b1, "after 1 behind an L2 lookup enable");
+    expect_at_least("hit queue enable 0 processed first after a sweep",
+                    model.count_enable_after_sweep[SETTING_HIT_QUEUE][0] - swept[0], 1);
+    expect_at_least("hit queue enable 1 processed first after a sweep",
+                    model.count_enable_after_sweep[SETTING_HIT_QUEUE][1] - swept[1], 1);
+    scenario = "";
+  endtask
+
+  // Reset with the hit queue enable 0 in mid-traffic. The first packet after reset, offered in its
+  // first cycle, writes an L2 word that the queue must serve right after the sweep. After a second
+  // reset, a packet that sets the enable to 0 comes first.
+  task automatic hit_queue_reset(input logic [42:0] base);
+    int released;
+    scenario = "reset with the hit queue enable 0";
+    set_setting(SETTING_HIT_QUEUE, 1'b0);
+    wait_cycles(200);
+    auto_start = 1'b0;
+    free_run = 1'b1;
+    apply_reset(2);
+    released = cycle;
+    write_l2_word(group_block(base, 0, 1), 1);
+    wait_sweep_end();
+    wait_cycles(2);
+    ready_percent = 0;
+    stale_lookup(group_block(base, 0, 1));
+    stale_lookup(base + 43'h80);
+    wait_cycles(6);
+    fetch_queued(base, 0, 1, 1'b1, "after a reset with the hit queue enable 0");
+    $display("queue hit in cycle %0d after reset", redirect_cycle + 3 - released);
+
+    scenario = "hit queue enable packet first after reset";
+    apply_reset(1);
+    push_enable(SETTING_HIT_QUEUE, 1'b0);
+    write_l2_word(group_block(base, 2, 0), 0);
+    write_l2_word(group_block(base, 2, 1), 1);
+    wait_sweep_end();
+    wait_cycles(3);
+    ready_percent = 0;
+    stale_lookup(group_block(base, 2, 0));
+    stale_lookup(group_block(base, 2, 1));
+    stale_lookup(base + 43'h80);
+    wait_cycles(6);
+    fetch_queued(base, 2, 0, 1'b0, "with the hit queue enable set to 0 first after reset");
+    set_setting(SETTING_HIT_QUEUE, 1'b1);
+    fetch_queued(base, 2, 1, 1'b1, "with the hit queue enable set to 1 again");
+    scenario = "";
+  endtask
+
+  bit queue_windows_run = 1'b0;
+
+  initial begin
+    wait (queue_windows_run);
+    hit_queue_enable_windows(region + 43'h20000);
+    queue_windows_run = 1'b0;
+  end
+
   // Tests
 
   task automatic test_workload();
@@ -1882,7 +2272,6 @@ module kalonji_btb_tb;
     redirect_to(block_address(mirror + 43'h1F7, 0));
     wait_cycles(500);
     report_model();
-    $display("FIGURE l2_redirect_cycles %0d", override_delay_worst);
     expect_at_least("overrides seen by fetch", overrides_seen, 150);
     expect_at_least("refills", model.count_refill, 50);
     for (int bank = 0; bank < 2; bank++) begin
@@ -1890,6 +2279,10 @@ module kalonji_btb_tb;
       if ((override_ones[bank] & override_zeros[bank]) >> 1 != {42{1'b1}})
         fail($sformatf("bank %0d: a block bit kept one value in every override", bank));
     end
+
+    pair_revisits(region + 43'h2400);
+    if (errors == 0)
+      $display("FIGURE l2_redirect_cycles %0d", override_delay_worst);
 
     low_counter_types(region + 43'h1400);
   endtask
@@ -1987,6 +2380,11 @@ module kalonji_btb_tb;
     report_model();
     expect_at_least("predictions checked while L2 lookups were off", l2_off_predictions, 500);
     expect_at_least("L2 lookup enables, each with an invalidate sweep", model.count_l2_resume, 8);
+
+    queue_windows_run = 1'b1;
+    wait (!queue_windows_run);
+    report_model();
+    expect_at_least("fetches of a queued block while the hit queue enable was 0", model.count_queue_masked, 8);
   endtask
 
   task automatic test_redirect();
@@ -2050,6 +2448,7 @@ module kalonji_btb_tb;
     expect_at_least("resets", resets_applied, 9);
     expect_at_least("resets with L2 lookups off", model.count_enable[SETTING_L2_LOOKUP][0], 3);
 
+    hit_queue_reset(region + 43'h20000);
     reset_full_l1(region + 43'h1000);
     reset_each_set(region + 43'h1100);
   endtask
@@ -2301,7 +2700,7 @@ module kalonji_btb_tb;
       choice = $urandom_range(10, 0);
       case (choice)
         0: push_config(OP_ENABLE, 0, 1'($urandom), $urandom_range(3, 0), 0);
-        1: push_config(OP_ENABLE, 0, 1'b1, $urandom_range(1, 0), 0);
+        1: push_config(OP_ENABLE, 0, 1'b1, $urandom_range(2, 0), 0);
         2: push_config(OP_INVALIDATE, 0, 1'b0, 0, 0);
         3: apply_reset($urandom_range(3, 1));
         4: begin
@@ -2346,6 +2745,7 @@ module kalonji_btb_tb;
     end
     push_config(OP_ENABLE, 0, 1'b1, SETTING_BTB, 0);
     push_config(OP_ENABLE, 0, 1'b1, SETTING_L2_LOOKUP, 0);
+    push_config(OP_ENABLE, 0, 1'b1, SETTING_HIT_QUEUE, 0);
     wait_cycles(500);
     report_model();
     expect_at_least("transfers", transfers, 2500);
@@ -2384,10 +2784,10 @@ module kalonji_btb_tb;
       "workload":      max_cycles = 4000;
       "l2_override":   max_cycles = 6500;
       "bank_conflict": max_cycles = 6000;
-      "config":        max_cycles = 32000;
+      "config":        max_cycles = 35000;
       "redirect":      max_cycles = 4000;
       "backpressure":  max_cycles = 4000;
-      "reset":         max_cycles = 6500;
+      "reset":         max_cycles = 8000;
       "review_alloc":  max_cycles = 22000;
       "review_offset": max_cycles = 22000;
       "review_loop":   max_cycles = 13000;

@@ -7,62 +7,56 @@ late second-level hits, and an update unit trains both levels from completion. I
 a flat hard macro on ASAP7 at SS (0.63 V, 100 C), and from release 2.0 one layout serves two
 speed grades, 850 MHz and 800 MHz.
 
-![Final placement of the release 2.1 layout (R23c) without wires or power grid: the 42 spare groups in green on a 20 um grid, the even SRAM bank along the north edge, the odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r23_placement.png)
+![Final placement of the release 2.3 layout (R26) without wires or power grid: the 42 spare groups in green on a 20 um grid, the even SRAM bank along the north edge, the odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r26_placement.png)
 
-**Release 2.1 (commit 4b6d475) is the signed-off release.** It lays release 2.0's design out
-again with 42 spare groups of 23 LVT cells on a 20 um grid, so that a later fix of function can
-be made in metal and vias alone; the spare map is `views/kalonji_btb.spares.txt` and the spare
-cells section of the integration notes. Run R24 (`runs/r24_release.rst`), one `make signoff` in a
-fresh clone of 4b6d475 from an empty build folder, gave SIGNOFF PASS for `kalonji_btb_850`
-(+3.1 ps of setup at 1.176 ns) and for `kalonji_btb` (+52.8 ps at 1.25 ns) on the one final
-database, with the lock group in the same runs, every project check passing (the spare and
-abstract checks included) and the DFM hand-off report clean, and both `--release` runs passed.
-Its databases are byte-identical to those of run R23c in the working checkout
-(`runs/r23_full_flow_spares.rst`, with the failed passes and the table against release 2.0).
-No RTL, constraint or bench file changed for release 2.1: the function is release 1.2's, cycle
-for cycle, with the locked bench, and the outline, pins and pin order are release 1.2's.
+**Release 2.3 (commit @COMMIT@) is the current release.** Its function is release 2.2's (enable
+packets with selector 2 set the hit queue enable) with the L2 lookup's read rule mended, so that
+a block that the loop revisits inside a kept pair at a lower entry offset, or an odd block reached
+after its read's prediction went elsewhere, is read again and a taken L2 hit there overrides four
+cycles after the first-level miss. The bench holds three directed cases of it, which fail on the
+old rule at 24, 32 and 40 L1 entries. Release 2.3 is a new layout from the flow, floorplan, pins
+and 42 spare groups of release 2.1. Run R26 (`runs/r26_release_2_3.rst`), from an empty build
+folder in the working checkout at 8 threads, gave SIGNOFF PASS for `kalonji_btb_850` (+5.5 ps of setup at 1.176 ns) and for `kalonji_btb`
+(+79.5 ps at 1.25 ns) on the one final database, with the lock group in the same runs, every
+project check passing and failing on its bad input, and the DFM hand-off report clean. The release run from a fresh clone
+has not been made for release 2.3.
 
-Release 2.2 adds the hit queue enable (an enable packet with selector 2) as a metal-only ECO on
-release 2.1's final database, with ten spare cells of one group and 19 nets routed again on M1
-to M5, no cell added, moved or resized (run R25 at commit 4c4c42d in the working checkout, `runs/r25_eco_queue_enable.rst`; the release 2.2 figures in the Closed and Open lists below are from it). It is **not
-signed off**: both of its configurations, `kalonji_btb_850_queue_enable` and
-`kalonji_btb_queue_enable`, give SIGNOFF OPEN, with everything passing except the routing and
-DRC checks, which find nine M2 and M3 corner-to-corner spacing markers between rerouted nets and
-held wires. Those two items stand in `signoff/pending` with their cause; every own check passes
-on the ECO database. `make signoff` builds and signs off release 2.1 first, then the ECO.
+Release 2.2, the hit queue enable as a metal-only ECO on release 2.1's final database (R25), was
+not signed off: corner-spacing markers between rerouted nets and held wires stayed open. Release
+2.3 replaces it. Its patch, ECO stages, make rules and configurations stay under `eco/`, outside
+the build and CI, and run at commit 9513240.
 
-Release 2.0 (commit 5bfdf9d, run R20) has the same function and grades without spare cells; main
-no longer builds its layout, so rebuild it from its commit. It needed one RTL restructuring
-inside the existing cycle boundaries (run R16): the update unit keeps its oldest packet in a
-fixed head register with its L1 set decoded at the port, and the hit queue's valid bits leave
-the entries' clock gates.
+Release 2.1 (commit 4b6d475, run R24) and release 2.0 (commit 5bfdf9d, run R20) have release
+1.2's function and both grades; main no longer builds their layouts, so rebuild them from their
+commits. Release 2.0 needed one RTL restructuring inside the existing cycle boundaries (run R16):
+the update unit keeps its oldest packet in a fixed head register with its L1 set decoded at the
+port, and the hit queue's valid bits leave the entries' clock gates.
 
 ## Targets and results
 
-These are release 2.1's results, from the release run R24 (commit 4b6d475, a fresh clone), on
-sign-off's extraction where timing is concerned; R23c in the working checkout built the same
-databases byte for byte. Release 2.0's figures (R19) stand beside them in R23's record.
+These are release 2.3's results, from run R26 in the working checkout, on sign-off's extraction
+where timing is concerned. Release 2.1's figures (R24) stand beside them in R26's record.
 
 | Target | 800 MHz grade | 850 MHz grade | Result |
 |---|---|---|---|
-| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +3.1 ps at 1.176 ns, +52.8 ps at 1.25 ns; shift +5.42 ns |
-| Port budgets: redirect and `pred_ready` in, update in, predictions out, other ports | 600, 650, 450, 650 ps | 565, 612, 425, 612 ps | met in both grades (redirect and `pred_ready` group +25.5 ps at 850 MHz, `make path-groups` on the final database with sign-off's extraction) |
-| Hold, 10 ps uncertainty | met at every corner | same | +10.0 ps in func and in shift at FF |
+| Clock at SS, setup uncertainty 40 ps, derate 5% | 1.25 ns | 1.176 ns | WNS +5.5 ps at 1.176 ns, +79.5 ps at 1.25 ns; shift +5.48 ns |
+| Port budgets: redirect and `pred_ready` in, update in, predictions out, other ports | 600, 650, 450, 650 ps | 565, 612, 425, 612 ps | met in both grades (sign-off's slack check times every port against its budget) |
+| Hold, 10 ps uncertainty | met at every corner | same | +10.9 ps in func and +8.1 ps in shift at FF |
 | Function of the final netlist | the bench passes on every netlist | same | 24 of 24 gate-level runs pass; the final netlist is equivalent to the RTL |
 | Predictions per 1,000 cycles while the L1 hits | 1,000 | 1,000 | 1,000 (bench `+test=workload`) |
-| L2 hit to fetch redirect | at most 5 cycles | same | 4 (bench `+test=l2_override`) |
-| Cells | about 50,000 estimated | same | 42,788 synthesized, 46,799 in the final database (966 of them spare cells) |
+| L2 hit to fetch redirect | at most 5 cycles | same | 4, including the three revisits inside a kept pair (bench `+test=l2_override`) |
+| Cells | about 50,000 estimated | same | 43,573 synthesized, 47,576 in the final database (966 of them spare cells) |
 | Outline, pins and pin order | die 175.878 x 140.670 um, release 1.2's pins | same | kept (floorplan check, `check-abstract`) |
 | Keep-out, pin edges, macro rows, corridor blockage | as planned | same | floorplan check passes on the final database |
 | Spare groups | 23 cells a group on a grid of about 20 um | same | 42 groups, 966 cells, spare check passes on the final database |
-| SLVT share | at most 35% | same | 22.1% (10,359 of 46,799 cells) |
-| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | same | 73.5 ps and 274.7 ps at SS (54.2 and 200.4 at TT, 44.4 and 160.5 at FF) |
-| Signal slew | Liberty limit, 320 ps | same | worst 301 ps at SS, 318 ps at FF |
-| Clock trunks on M6 and M7, corridor free, padding | DFM report clean | same | clean, all 138 trunk nets on the rule (111 in release 2.0; the 27 more feed the chain buffers ahead of spare clock gates) |
+| SLVT share | at most 35% | same | 19.4% (9,217 of 47,576 cells) |
+| Skew, insertion delay (flops and SRAM clock pins) | 80 ps, 350 ps | same | 76.0 ps and 269.2 ps at SS (56.4 and 197.2 at TT, 47.6 and 159.8 at FF) |
+| Signal slew | Liberty limit, 320 ps | same | worst 288 ps at SS, 298 ps at FF |
+| Clock trunks on M6 and M7, corridor free, padding | DFM report clean | same | clean, all 148 trunk nets on the rule |
 | Routing, DRC, LVS | clean | same | 0 router markers; routing, DRC and LVS pass |
 | Static IR drop | 3% per rail | same | 1.01% on VSS, 0.89% on VDD with the 850 MHz power (SRAM power an estimate) |
-| Power on the workload at TT | recorded | recorded | 44.1 mW at 850 MHz, 42.5 mW at 800 MHz, leakage 1.23 mW (SRAMs 35.5 mW, an estimate) |
-| Scan shift through every chain | eight chains | same | passes, 1,188 or 1,189 flops a chain, the spare flops included |
+| Power on the workload at TT | recorded | recorded | 44.3 mW at 850 MHz, 42.7 mW at 800 MHz, leakage 1.21 mW (SRAMs 35.5 mW, an estimate) |
+| Scan shift through every chain | eight chains | same | passes, 1,190 flops a chain, the spare flops included |
 | Four-state reset | no unknown control output | same | passes on the RTL, the synthesized and the final netlist |
 | Function sign-off | lock, design, bench, mutants, coverage | same | passes in both configurations (coverage 100% of lines, 99.4% of branches) |
 
@@ -75,12 +69,13 @@ databases byte for byte. Release 2.0's figures (R19) stand beside them in R23's 
 | 1.2 | 1133ad8 | R14 (`runs/r14_eco_l2_enable.rst`) | release 1.1 with the L2 lookup enable, an ECO of 11 cells on its routed database, signed off | clone, `git checkout 1133ad8`, `make signoff` (R14 ran `make views` at 344750b first, with the same release 1.1 files) |
 | 2.0 | 5bfdf9d | R20 (`runs/r20_release.rst`), R19 | release 1.2's function at 850 MHz and 800 MHz from one layout, signed off at both | clone, `git checkout 5bfdf9d`, `make signoff` |
 | 2.1 | 4b6d475 | R24 (`runs/r24_release.rst`), R23c | release 2.0 laid out again with 42 spare groups for metal-only changes, signed off at both grades | clone, `git checkout 4b6d475`, `make signoff` |
-| 2.2 (not signed off) | not yet released | R25 (`runs/r25_eco_queue_enable.rst`) | release 2.1 with the hit queue enable, a metal-only ECO on its final database; SIGNOFF OPEN on routing and DRC | `make signoff` on main builds release 2.1, then the ECO |
+| 2.2 (not signed off) | not released; its ECO runs at 9513240 | R25 (`runs/r25_eco_queue_enable.rst`) | release 2.1 with the hit queue enable, a metal-only ECO on its final database; SIGNOFF OPEN on routing and DRC; replaced by release 2.3 | clone, `git checkout 9513240`, `make signoff` (release 2.1, then the ECO) |
+| 2.3 | @COMMIT@ | R26 (`runs/r26_release_2_3.rst`) | release 2.2's function with the L2 read rule mended, laid out again with the 42 spare groups, signed off at both grades | clone, `git checkout @COMMIT@`, `make signoff` |
 
 A rebuild of an older release starts from an empty build folder and reproduces its layout and
-its sign-off. Its lock group compares the project with today's locked limits and bench, which
-have not changed since release 2.0 (R20 and R24 passed it), so for earlier releases it is not
-part of that rebuild. The releases are named by commit, since a
+its sign-off. Its lock group compares the project with today's lock, which no longer holds
+release 1.2's bench (the bench follows the mended read rule from release 2.3), so for earlier
+releases it is not part of that rebuild. The releases are named by commit, since a
 clone carries no tags.
 
 ## Building and testing
@@ -95,16 +90,8 @@ its own period:
     signoff run signoff/kalonji_btb_850.toml --only lock,design,bench,mutants,coverage
     signoff run signoff/kalonji_btb.toml --only lock,design,bench
 
-Release 2.2's RTL, model and bench are the patch `eco/queue_enable.patch` on a copy of `rtl/` and
-`tb/`, so its function checks need that copy first:
-
-    make eco-source
-    signoff run signoff/kalonji_btb_850_queue_enable.toml --only lock,design,bench,mutants,coverage
-    signoff run signoff/kalonji_btb_queue_enable.toml --only lock,design,bench
-
-CI also runs the flow through global placement at 850 MHz, the floorplan and spare checks with their bad inputs,
-early sign-off of both release 2.1 configurations on the placed database, and early sign-off of
-both release 2.2 configurations on the patched RTL's synthesis.
+CI also runs the flow through global placement at 850 MHz, the floorplan and spare checks with
+their bad inputs, and early sign-off of both configurations on the placed database.
 
 `constraints/func.sdc` takes the grade from the environment variable `SPEED_GRADE` (800 or 850),
 which the sign-off configurations set for each grade. The flow closes the 850 MHz grade, and
@@ -117,7 +104,7 @@ which the sign-off configurations set for each grade. The flow closes the 850 MH
 | `make global-route` | clock tree with the scan chains stitched again by clock leaf, repair, and global route with repair on its wires |
 | `make path-groups` | setup slack and failing endpoints by path group (`build/flow/reports/`) |
 | `make final` | detailed routing, the ECO stage, fill, final database, DEF and GDS |
-| `make eco` | the ECO stage on the routed database: nets at router markers routed again, setup, hold and slew by threshold swaps on extracted wires, buffers and inverters on paths still within 3 ps grown while that gains, and SLVT drivers that still miss the slew limit grown one size |
+| `make eco` | the ECO stage on the routed database: nets at router markers routed again, setup, hold and slew by threshold swaps on extracted wires, an RVT buffer in front of each endpoint still within 10 ps of hold, buffers and inverters on paths still within 3 ps of setup grown while that gains, and SLVT drivers that still miss the slew limit grown one size |
 | `make views` | GDS, abstract LEF, netlist and SPEF, and for each grade a Liberty model per corner and the functional SDC, with the shift SDC, into `build/views/` |
 | `make update-views` | copies the abstract, the Liberty models, the SDCs and the spare map into `views/` (and the spare group table into the integration notes), which sign-off then holds equal to a new build |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
@@ -129,19 +116,16 @@ which the sign-off configurations set for each grade. The flow closes the 850 MH
 | `make check-dfm` | the DFM hand-off report of the routed database: corridor, clock trunks and padding |
 | `make check-abstract` | the abstract's outline, pins and pin order against release 1.2's |
 | `make images` | the routed layout, its clock nets, the placement without wires or power grid with the spare groups marked, and the global-route congestion into `build/flow/reports/` |
-| `make eco-source`, `make eco-synth` | release 2.2's patched copy of the RTL, bench and design descriptions in `build/eco/queue_enable/src`, and its synthesis, the reference for equivalence |
-| `make eco-final` | the release 2.2 ECO on release 2.1's final database: spare mapping, equivalence of the mapped database, route of the changed nets with every other wire held, final database, GDS |
-| `make eco-views`, `make update-eco-views` | release 2.2's views from the ECO database, and the committed ones into `views/queue_enable/` |
-| `make eco-own-checks`, `make eco-image` | every own check on the ECO database, and the picture of the changed area |
-| `make signoff` | every stage from an empty build folder to GDS and the views, sign-off of `kalonji_btb_850` and then `kalonji_btb` with `--record`, every own check with its bad input, then the release 2.2 ECO, its views, its sign-off in both configurations and its own checks |
+| `make signoff` | every stage from an empty build folder to GDS and the views, sign-off of `kalonji_btb_850` and then `kalonji_btb` with `--record`, and every own check with its bad input |
 | `.ci/run` | everything that CI runs |
 
 Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache
 folder. `NUM_CORES` sets the thread count (8 unless given); at a fixed count the flow gives the
 same database. From an empty build folder at `NUM_CORES=8`, R24 (release 2.1) took 1 h 45 min
 in all: 1 h 15 min to the GDS, 32 minutes of it in detailed routing at a peak of 22.3 GB, and
-30 minutes for the views, both sign-off runs and the own checks. R20 (release 2.0) took
-1 h 50 min.
+30 minutes for the views, both sign-off runs and the own checks. Release 2.3's ECO stage adds a
+whole-die route of about 35 minutes when its incremental route stops on `DRT-1231`, as it did
+in R26; R26 was built in stages and has no single timing from empty.
 
 ## Repository
 
@@ -153,9 +137,9 @@ in all: 1 h 15 min to the GDS, 32 minutes of it in detailed routing at a peak of
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | the project's own checks and reports |
 | `tests/cases/` | bad inputs that each own check must fail on, the ECO resize trial and the trunk keep-out trial |
-| `signoff/` | sign-off configurations of both grades and of release 2.2's ECO, the shared layout part, the locked limits and the pending list |
-| `eco/` | release 2.2's patch and ECO stage |
-| `views/` | hand-off abstract, timing models and mode SDCs and the spare map of release 2.1, generated by `make update-views`; release 2.2's in `views/queue_enable/`, generated by `make update-eco-views` |
+| `signoff/` | sign-off configurations of both grades, the shared layout part and the locked limits |
+| `eco/` | release 2.2's metal-only ECO (patch, stages, make rules and configurations), outside the build and CI; it runs at commit 9513240 |
+| `views/` | hand-off abstract, timing models, mode SDCs and spare map of the current release, generated by `make update-views` |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each |
 
@@ -214,23 +198,42 @@ in all: 1 h 15 min to the GDS, 32 minutes of it in detailed routing at a peak of
   sign-off of both ECO configurations (H5). Setup +1.8 ps at 1.176 ns (+54.0 ps at 1.25 ns),
   hold +10.0 ps at FF in both modes, DFM report clean.
 
+- Release 2.3 function: the L2 read rule for visits inside a kept pair (a bank is read again
+  below the entry offset that its read served, and the odd read from the even block waits for
+  the next prediction), in the RTL, the interface page and the reference model; three directed
+  cases in `+test=l2_override` that fail on the old rule at 24, 32 and 40 L1 entries and pass
+  with an override four cycles after the miss; the `l2_redirect_cycles` figure is printed only
+  when no check failed. Design review rows J1 to J3.
+- Interface rules that were left open: bank-conflict waiting cycles count only lookup reads, a
+  dropped read still counts as read, the decision-cycle read is neither stale nor dropped before
+  it, and noted invalidations (start of cycle, even bank first, a later cycle that starts with
+  the input buffer empty).
+- Integration notes of the delivered release: the function stated once (selectors 0 to 3), and
+  the chain length, clock and power figures of R26.
+- Release 2.3 layout (R26): the hit queue enable in `rtl/`, the ECO stage's hold buffers in
+  front of endpoints that no swap can slow, clock trunk branches drawn from shared M6 runs (the
+  extractor left one branch open when runs overlapped), setup swaps again in the finish stage
+  after the ECO's route; SIGNOFF PASS of both configurations on one database with every own
+  check, views and spare map rebuilt from it. Release 2.2's ECO moved out of the build and CI
+  into `eco/`.
+
 ## Open
 
-- Release 2.2 is not signed off: nine M2 and M3 corner spacing markers between rerouted changed
-  nets and held wires (routing check; the DRC deck finds six in its sampled windows), listed in
-  `signoff/pending`. The router keeps that rule only between routed shapes, and the held wires
-  are special in the scratch route; six further scratch routes (R25b to R25g) did not clear
-  them. Routing only a branch to each tapped net (R25f) left 9 markers on changed nets in the
-  router's check instead of 16, all near the spare group, and has not been through sign-off.
-  The release run of 2.2 from a fresh clone has not been made.
-- The used group's second flop, `spare_3_4_flop1`, shares the used clock gate and is marked so
-  in the release 2.2 spare map; setup at 850 MHz is down to +1.8 ps after the ECO (coupling of
-  rerouted nets on the queue gate path).
+- Release 2.3 has no release run from a fresh clone, and `signoff run --release` has not been run
+  on it.
+- Weaknesses of the bench: the lower-offset read is reached only by the three directed cases;
+  `+test=review_offset` expects the 40 sets and ways of a 40-entry L1 and fails at 24 and 32
+  entries, where sign-off never builds the design; with `--seed 2` the mutant draw leaves one
+  control survivor (`way_valid` of the odd refill compare port in `btb_l1.sv` stuck at 1), which
+  can only swap the two ways of a set and no port sees, by argument and scratch simulation;
+  sign-off's proof of it gave up at its conflict limit.
+- The ECO stage keeps its own copy of the setup swap loop that the finish stage now takes from
+  `flow/setup_swap.tcl`; folding it in changes the ECO stage's inputs, so it waits for the next
+  layout run.
 
-- Margins of release 2.1 (R24) are thin in places, though every target is met: setup +3.1 ps
-  at 1.176 ns (the hit queue's clock-gate enables), skew 73.5 ps at SS against 80 ps (release
-  2.0: 49.5 ps; the latest sinks are the queue's valid flops), signal slew 318 ps at FF against
-  320 ps, and the redirect and `pred_ready` group +25.5 ps against release 2.0's +55.9 ps.
+- Margins of release 2.3 (R26) are thin in places, though every target is met: setup +5.5 ps
+  at 1.176 ns (the hit queue's clock-gate enables), hold +8.1 ps at FF in shift, and skew
+  76.0 ps at SS against 80 ps (the latest sinks are the queue's valid flops).
 - Blocks fetched during the sweep that turns L2 lookups on are updated after it with no L2 way
   and can leave a second copy of their branch, as after invalidate-all. The design removes such
   copies as it removes any duplicate, but the bench measures the copies only with fetch held
@@ -239,9 +242,8 @@ in all: 1 h 15 min to the GDS, 32 minutes of it in detailed routing at a peak of
   `DPL-0036` on one buffer); it did not happen on R16's RTL.
 - The ECO stage's marker route with its whole-die fallback has not yet run after a real
   DRT-1231 on one database (R11 and R13 tried the two halves apart). The resize step's fallback
-  did run after one (R23a: the incremental route stopped on a queue flop's SE pin, and the
-  whole die was routed again with 0 markers); the stopped session holds about 20 GB beside that
-  route.
+  ran after one in R23a and twice in R26 (0 markers each time); the stopped session holds about
+  20 GB beside that route.
 - CI time: `.ci/run`, with release 2.2's function and early sign-off added, passed in 532 s in a
   fresh clone of 4c4c42d with an empty HOME while ECO trials shared the machine; before it,
   `.ci/run` passed in 562 s in a fresh clone of 00bc1c2 with an empty HOME on this
