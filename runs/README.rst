@@ -499,7 +499,7 @@ estimate. Each run has a short record beside this page.
      - 13,569
      - 
    * - R26 release 2.3: trunk branches on shared M6 runs, setup swaps again in the finish stage; SIGNOFF PASS of ``kalonji_btb_850`` and ``kalonji_btb`` with the lock group and every own check, in the working checkout (``runs/r26_release_2_3.rst``)
-     - the commit that adds this row
+     - 9a8ef27
      - sign-off run
      - +5.5 (+79.5 at 800 MHz)
      - 0

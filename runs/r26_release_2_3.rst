@@ -155,6 +155,9 @@ since the groups sit where they did in release 2.1.
 .. image:: r26_routed.png
    :alt: R26's routed layout (make images): the SRAM banks along the north and southeast edges, the keep-out at the northeast corner, the M7 corridor and the grid straps
 
+At the release commit 9a8ef27, ``signoff run --release`` on this build passed for both
+configurations (30 passed each; ``frozen``, ``antenna``, ``levels`` and ``faults`` do not apply).
+
 Not run or open: the release run from a fresh clone of the release commit; a single timing of the
 flow from an empty build folder, since R26 was rebuilt stage by stage; and the ECO stage's own
 threshold swap loop, which is the same code as the finish stage's procedure but was left inline so

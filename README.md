@@ -9,17 +9,19 @@ speed grades, 850 MHz and 800 MHz.
 
 ![Final placement of the release 2.3 layout (R26) without wires or power grid: the 42 spare groups in green on a 20 um grid, the even SRAM bank along the north edge, the odd bank in the southeast corner, the keep-out at the northeast corner and the M7 corridor down the middle](runs/r26_placement.png)
 
-**Release 2.3 (commit @COMMIT@) is the current release.** Its function is release 2.2's (enable
+**Release 2.3 (commit 9a8ef27) is the current release.** Its function is release 2.2's (enable
 packets with selector 2 set the hit queue enable) with the L2 lookup's read rule mended, so that
 a block that the loop revisits inside a kept pair at a lower entry offset, or an odd block reached
 after its read's prediction went elsewhere, is read again and a taken L2 hit there overrides four
 cycles after the first-level miss. The bench holds three directed cases of it, which fail on the
 old rule at 24, 32 and 40 L1 entries. Release 2.3 is a new layout from the flow, floorplan, pins
-and 42 spare groups of release 2.1. Run R26 (`runs/r26_release_2_3.rst`), from an empty build
-folder in the working checkout at 8 threads, gave SIGNOFF PASS for `kalonji_btb_850` (+5.5 ps of setup at 1.176 ns) and for `kalonji_btb`
-(+79.5 ps at 1.25 ns) on the one final database, with the lock group in the same runs, every
-project check passing and failing on its bad input, and the DFM hand-off report clean. The release run from a fresh clone
-has not been made for release 2.3.
+and 42 spare groups of release 2.1. Run R26 (`runs/r26_release_2_3.rst`), built in the working
+checkout at 8 threads from an empty build folder, stage by stage as its fixes went in, gave
+SIGNOFF PASS for `kalonji_btb_850` (+5.5 ps of setup at 1.176 ns) and for `kalonji_btb` (+79.5 ps
+at 1.25 ns) on the one final database, with the lock group in the same runs, every project check
+passing and failing on its bad input, and the DFM hand-off report clean. At commit 9a8ef27, with
+that build, `signoff run --release` passed for both configurations. The release run from a
+fresh clone has not been made for release 2.3.
 
 Release 2.2, the hit queue enable as a metal-only ECO on release 2.1's final database (R25), was
 not signed off: corner-spacing markers between rerouted nets and held wires stayed open. Release
@@ -70,7 +72,7 @@ where timing is concerned. Release 2.1's figures (R24) stand beside them in R26'
 | 2.0 | 5bfdf9d | R20 (`runs/r20_release.rst`), R19 | release 1.2's function at 850 MHz and 800 MHz from one layout, signed off at both | clone, `git checkout 5bfdf9d`, `make signoff` |
 | 2.1 | 4b6d475 | R24 (`runs/r24_release.rst`), R23c | release 2.0 laid out again with 42 spare groups for metal-only changes, signed off at both grades | clone, `git checkout 4b6d475`, `make signoff` |
 | 2.2 (not signed off) | not released; its ECO runs at 9513240 | R25 (`runs/r25_eco_queue_enable.rst`) | release 2.1 with the hit queue enable, a metal-only ECO on its final database; SIGNOFF OPEN on routing and DRC; replaced by release 2.3 | clone, `git checkout 9513240`, `make signoff` (release 2.1, then the ECO) |
-| 2.3 | @COMMIT@ | R26 (`runs/r26_release_2_3.rst`) | release 2.2's function with the L2 read rule mended, laid out again with the 42 spare groups, signed off at both grades | clone, `git checkout @COMMIT@`, `make signoff` |
+| 2.3 | 9a8ef27 | R26 (`runs/r26_release_2_3.rst`) | release 2.2's function with the L2 read rule mended, laid out again with the 42 spare groups, signed off at both grades | clone, `git checkout 9a8ef27`, `make signoff` |
 
 A rebuild of an older release starts from an empty build folder and reproduces its layout and
 its sign-off. Its lock group compares the project with today's lock, which no longer holds
@@ -219,8 +221,9 @@ in R26; R26 was built in stages and has no single timing from empty.
 
 ## Open
 
-- Release 2.3 has no release run from a fresh clone, and `signoff run --release` has not been run
-  on it.
+- Release 2.3 has no release run from a fresh clone (one `make signoff` from an empty build
+  folder); R26 was built stage by stage in the working checkout, where both `--release` runs
+  passed at 9a8ef27.
 - Weaknesses of the bench: the lower-offset read is reached only by the three directed cases;
   `+test=review_offset` expects the 40 sets and ways of a 40-entry L1 and fails at 24 and 32
   entries, where sign-off never builds the design; with `--seed 2` the mutant draw leaves one
