@@ -247,9 +247,10 @@ in R26; R26 was built in stages and has no single timing from empty.
   DRT-1231 on one database (R11 and R13 tried the two halves apart). The resize step's fallback
   ran after one in R23a and twice in R26 (0 markers each time); the stopped session holds about
   20 GB beside that route.
-- CI time: `.ci/run`, with release 2.2's function and early sign-off added, passed in 532 s in a
-  fresh clone of 4c4c42d with an empty HOME while ECO trials shared the machine; before it,
-  `.ci/run` passed in 562 s in a fresh clone of 00bc1c2 with an empty HOME on this
+- CI time: `.ci/run` passed in 596 s in a fresh clone of 9a8ef27 with an empty HOME and a bare
+  environment on this machine with nothing else running; with release 2.2's function and early
+  sign-off added it passed in 532 s in a fresh clone of 4c4c42d while ECO trials shared the
+  machine; before it, `.ci/run` passed in 562 s in a fresh clone of 00bc1c2 with an empty HOME on this
   machine with nothing else running, in 611 s on the CI host at 4b6d475, in 759 s in a fresh clone of
   187c457 with an empty HOME while the R23c flow shared the machine, and in 1,218 s in one of
   5f79c1e on an idle machine of another host; earlier hosts took up to 1,503 s, so the
