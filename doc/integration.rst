@@ -11,8 +11,8 @@ The function is release 2.3's. Enable packets set the BTB enable, the L2 lookup 
 hit queue enable (see "Channels"). The two grades have the same function, ports, pins and
 outline, and differ only in the clock period and the port budgets.
 
-Figures on this page come from run R26, the release 2.3 database built in the working checkout,
-on sign-off's extraction. Sign-off passes that database at both grades.
+Figures on this page come from run R26, the release 2.3 database built in the working checkout
+from the files of commit 9a8ef27, on sign-off's extraction. Sign-off passes that database at both grades.
 
 Speed grades
 ------------

@@ -488,12 +488,32 @@ estimate. Each run has a short record beside this page.
      - 0
      - 13,569
      - 
+   * - R26b hold by a smaller driver in the ECO stage: no change kept (``BUFx3`` was faster at FF, ``BUFx2`` gained 1.5 ps by hand); the step was dropped for hold buffers (``runs/r26_release_2_3.rst``)
+     - 9513240 with the mended RTL and ECO trial
+     - ECO stage
+     - +5.8 (flow)
+     - 0
+     - +3.2 (flow, FF)
+     - 0
+     - 0
+     - 13,569
+     - 
    * - R26c hold buffers in the ECO stage, whole-die route after ``DRT-1231``: parasitics open on one clock trunk branch (``runs/r26_release_2_3.rst``)
      - 9513240 with the mended RTL and ECO change
      - sign-off run
      - +2.5 (flow)
      - 0
      - +5.9 (flow, FF)
+     - 0
+     - 0
+     - 13,569
+     - 
+   * - R26d trunk branches on shared M6 runs, from the route stage: parasitics whole, but the whole-die route after ``DRT-1231`` left the queue gate enables at -4.2 ps; the finish stage's setup swaps took it to +5.5 (``runs/r26_release_2_3.rst``)
+     - 9513240 with the mended RTL and flow changes
+     - final
+     - -4.2 (flow, before the finish swaps)
+     - -8.1
+     - +10.9 (flow, FF)
      - 0
      - 0
      - 13,569

@@ -36,8 +36,8 @@ port, and the hit queue's valid bits leave the entries' clock gates.
 
 ## Targets and results
 
-These are release 2.3's results, from run R26 in the working checkout, on sign-off's extraction
-where timing is concerned. Release 2.1's figures (R24) stand beside them in R26's record.
+These are release 2.3's results, from run R26 in the working checkout at commit 9a8ef27 (the
+build's files are that commit's), on sign-off's extraction where timing is concerned. Release 2.1's figures (R24) stand beside them in R26's record.
 
 | Target | 800 MHz grade | 850 MHz grade | Result |
 |---|---|---|---|
